@@ -439,7 +439,8 @@ table gives the map. Counters wrap at 2^32, and a write sets the value, so that
      - RW
      - 0
      - Cycles in which a quad that names a line not present is held at lookup
-       because the miss queue is full or no victim is free
+       because the miss queue has no room for its new lines or no victim is
+       free
    * - 0x05
      - ``STALL_BANK``
      - RW
@@ -456,7 +457,7 @@ table gives the map. Counters wrap at 2^32, and a write sets the value, so that
      - RO
      - constant
      - Bits 7:0 ``MISS_DEPTH``, bits 15:8 0x40 (64 lines), bits 23:16 0x80
-       (128 slots), bits 31:24 0. It reads 0x0080_400B
+       (128 slots), bits 31:24 0. It reads 0x0080_4010
    * - 0x08 to 0x3F
      - 
      - 
@@ -719,6 +720,15 @@ Adamant-TL1 Specification, section 11, derives them.
      - Fill stream in which every quad brings two new lines, L2 latency of
        100 ``clk`` cycles from the miss transfer to the first beat, beats at
        one per cycle
+   * - ``fill_cycles_per_line_minified``
+     - at most 8
+     - Cold texture read at 2:1 minification, four quads a line, L2 latency
+       of 100 cycles
+   * - ``fill_cycles_per_line_cold``
+     - at most 16
+     - Cold texture at 1:1, sixteen quads a line, L2 latency of 100 cycles.
+       The request port takes one quad a cycle, so the stream asks for one
+       line every sixteen cycles and no design fills faster on it
    * - ``hit_latency_cycles``
      - at most 10
      - Hits of one to four passes with an empty buffer, ``tex_ready`` high and
@@ -730,15 +740,3 @@ cycle in which a pass is held for a fill write adds one edge. After the output
 has been held, a stream of hits can leave through the reorder buffer instead,
 still at one quad per cycle. A single-pass hit then makes its texel transfer
 at edge 9, until the request stream pauses for a cycle.
-
-11 Open item
-============
-
-Quads that wait on one filling line each hold a miss-queue entry. On a cold
-texture at 1:1, where sixteen quads share each line, the miss queue fills with
-quads that wait on the same line, the next line is not requested until that
-line returns, and fills run well below one line per eight cycles. The
-fill-stream run reports the rate as ``fill_cycles_per_line_cold``, which
-exceeds 8 at an L2 latency of 100. The limit stands as an open item, listed in
-the Adamant-TL1 Design Review, and the Adamant-TL1 Specification, section 7.5,
-gives the measured figure.

@@ -13,8 +13,8 @@ unit.
 A quad enters on the request port. Both of its line addresses are looked up
 in the tag array, the quad takes the next reorder-buffer slot, and its sixteen
 texels are read from the texel banks through the crossbar and written into that
-slot. A quad that names a missing or still-filling line waits in the miss queue
-and is replayed once its lines are present. Missing lines are requested from L2
+slot. A quad that names a missing or still-filling line waits in the wait-store
+entry of its reorder slot and is replayed once its lines are present. Missing lines are requested from L2
 on the miss port and return on the fill port. Complete slots are drained in
 request order to the filter block. The register port sets the replacement
 policy and reads the hit and stall counters.
@@ -26,9 +26,10 @@ floorplan, the power grid and the targets, and derives the main sizes.
 1.1 Sizes
 ---------
 
-The sizes below are fixed by the architecture, apart from ``MISS_DEPTH``,
-which trial synthesis set to 11 within its accepted range of 4 to 16
-(section 11.10). Every size that depends on it is given at depth 11.
+The sizes below are fixed by the architecture. ``MISS_DEPTH``, the number of
+lines owed to L2 at once, is 16, the top of its accepted range of 4 to 16, so
+that the lines owed cover 128 cycles of L2 round trip (sections 11.6 and
+11.10).
 
 .. list-table::
    :header-rows: 1
@@ -52,15 +53,18 @@ which trial synthesis set to 11 within its accepted range of 4 to 16
    * - Quad tags
      - 128 x 16 bits
      - Flops
+   * - Wait store
+     - 128 quads of 126 bits
+     - Flops, one entry for each reorder slot
    * - Miss queue
-     - 11 quads
-     - Flops, ``MISS_DEPTH``
+     - 16 lines
+     - Counted in lines owed, ``MISS_DEPTH``
    * - Request queue
-     - 22 lines
-     - The miss port register and a store of 2 x ``MISS_DEPTH`` - 1 lines
+     - 16 lines
+     - The miss port register and a store of ``MISS_DEPTH`` - 1 lines
    * - Fill-order queue
-     - 22 lines
-     - Flops, 2 x ``MISS_DEPTH``
+     - 16 lines
+     - Flops, ``MISS_DEPTH``
    * - Output queue
      - 3 quads of 528 bits
      - Flops
@@ -233,7 +237,7 @@ buffer and ``tex_ready`` high.
      - 2
      - Lookup corrected for the quad ahead, line state read, use counts raised,
        victims taken, reorder slot and quad tag written, new lines queued for
-       L2, quad sent to P or to the miss queue, events registered
+       L2, quad sent to P or to the wait store, events registered
    * - P
      - 3
      - One pass planned per cycle: bank rows, conflict check and texel mask,
@@ -315,7 +319,7 @@ the fields below.
      - 1
      - The line is allocated and its fill is not yet complete
    * - Use count
-     - 5
+     - 8
      - Quads that name the line and still owe a bank read
 
 A line compares as a hit when it is valid and its address matches, whether it
@@ -339,7 +343,7 @@ the correction is never made again.
 
 Present is read in every cycle that a quad waits at A. A slot given to another
 address at the last edge reads as not present. A line that completes in the
-same cycle also reads as not present, so the quad goes to the miss queue with
+same cycle also reads as not present, so the quad goes to the wait store with
 that wait bit already clear (section 7.1) and is replayed at once.
 
 A line that no select of the quad names is not looked up, counted or fetched.
@@ -350,10 +354,10 @@ one count and at most one fetch.
 --------------
 
 A raises the use count of each distinct named line by one at the edge at which
-the quad completes A, whether the quad goes to P or to the miss queue. B lowers
+the quad completes A, whether the quad goes to P or to the wait store. B lowers
 the count of each of those lines by one at the edge that ends the cycle of the
 quad's last pass. A line with texels still owed is therefore never a victim.
-The five-bit width is derived in section 11.1, and assertions hold that a count
+The eight-bit width is derived in section 11.1, and assertions hold that a count
 never overflows or underflows.
 
 4.4 Victim choice
@@ -380,7 +384,7 @@ group given by bits 18 and 17, through a register. The policy is chosen by the
 
 A drops any candidate equal to one of its own hit slots and takes the first
 one or two that remain in group order. Line 0 takes the first. Section 11.2
-shows that A never waits for a victim at any accepted depth. Assertions hold
+shows when A can wait for a victim. Assertions hold
 that no two valid tags are equal and that a victim's use count is zero when it
 is written.
 
@@ -391,20 +395,22 @@ so no valid line is replaced until 64 distinct lines have been allocated.
 -------------------
 
 A quad completes A when the reorder buffer is not full and either all its named
-lines are present and P can take it, or the miss queue is not full and enough
-candidates remain once those equal to its own hit slots are dropped. P can take
-a quad when it is empty or issues its current quad's last pass in this cycle,
-and no replay is offered. A new line becomes valid and filling at the
-completing edge and is pushed into the request and fill-order queues. A quad
-with any line that is not present goes to the miss queue.
+lines are present and P can take it, or some named line is not present, enough
+candidates remain once those equal to its own hit slots are dropped, and the
+miss queue has room for the new lines that the quad allocates. P can take a
+quad when it is empty or issues its current quad's last pass in this cycle, and
+no replay is offered. A new line becomes valid and filling at the completing
+edge and is pushed into the request and fill-order queues. A quad with any line
+that is not present goes to the wait store. A quad that only names lines that
+are filling needs no room, because it allocates nothing.
 
-The full flags of the reorder buffer and the miss queue are registered, so they
-are read at the start of the cycle. An entry freed by a replay therefore counts
-from the next cycle. A quad held while the buffer is full counts as a reorder
-stall only when it would otherwise complete. A quad held for miss-queue room or
-victims counts as a miss-queue stall whatever the buffer's state. These events
-and the line hits and misses are registered at A before they reach the
-counters.
+The full flag of the reorder buffer and the room flags of the miss queue are
+registered, so they are read at the start of the cycle. A slot or a line freed
+at an edge therefore counts from the next cycle. A quad held while the buffer is
+full counts as a reorder stall only when it would otherwise complete. A quad
+held for miss-queue room or victims counts as a miss-queue stall whatever the
+buffer's state. These events and the line hits and misses are registered at A
+before they reach the counters.
 
 5 Texel banks and crossbar
 ==========================
@@ -476,7 +482,7 @@ cycle after e, and the pair write occupies the banks in the cycle after that,
 with row {s, j} and data {beat 2j+1, beat 2j}. The flag lets P leave that
 cycle free. The pair write of j = 3 is the line-complete event. At the edge
 that ends its cycle, two edges after beat 7 was taken, the line turns present,
-its filling bit clears and every miss-queue entry waiting on it clears its wait
+its filling bit clears and every wait-store entry waiting on it clears its wait
 bit.
 
 6 Reorder buffer
@@ -548,42 +554,75 @@ edge. Its clock-gate enables leave ``tex_ready`` out, so ``tex_ready`` drives
 only the last multiplexer in front of the flops. The quad tags are reset, and
 the texels are not. The depth is derived in section 11.4.
 
-7 Miss queue and L2 protocol
-============================
+7 Waiting quads and L2 protocol
+===============================
 
-7.1 Entries
------------
+7.1 Wait store
+--------------
 
-The miss queue holds ``MISS_DEPTH`` quads, each with one clock gate. An entry
-holds the reorder slot, both line slots, the named-line mask, the sixteen
-selects and a wait bit for each line. A quad is pushed when it completes A with
-a line that is not present. A wait bit is set for each named line that is not
-present. An entry pushed in the same cycle as a line-complete event computes its
-wait bits with that event already applied, so it cannot miss it.
+The wait store has one entry for each of the 128 reorder slots, so a waiting
+quad needs no resource beyond the slot that it takes at A. Entry s holds a valid
+bit, a wait bit for each line, both line slots, the named-line mask and the
+sixteen selects, 126 data bits in all. The reorder slot is the entry's index.
+The data flops of each entry sit behind one clock gate, which opens only for a
+push, and the valid and wait bits are plain flops.
 
-The oldest pushed entry with no wait bit set is offered to P from registered
-state, with priority over a new hit, and leaves the queue when P takes it. The
-queue's full flag is registered, and a full miss queue stalls A for every quad
-that needs an entry.
+A quad that completes A with a named line that is not present is written into
+the entry of the slot that it takes, at the completing edge. That slot was free,
+so its entry is free too, which an assertion holds. A wait bit is set for each
+named line that is not present. At a line-complete event every valid entry whose
+line slot matches clears that wait bit. An entry pushed in the same cycle as a
+line-complete event computes its wait bits with that event already applied, so
+it cannot miss it.
 
-7.2 Request and fill-order queues
+7.2 Replay
+----------
+
+A pick register names the entry offered to P. ``replay_valid`` is its valid
+flop, and the quad is read from the entry through a 128-to-1 multiplexer behind
+the register, with the pick as its reorder slot. The entry is freed at the edge
+at which P takes it. At every edge at which no pick is held or the held one is
+taken, the register loads the first ready entry in slot order, starting at the
+head slot of the reorder buffer and wrapping round. An entry is ready when it is
+valid, both wait bits are clear and it is not the entry taken at that edge. When
+none is ready the pick is cleared. A held pick that P does not take stays, even
+if an older entry becomes ready.
+
+Starting at the head serves the oldest waiting quad first, which is the one that
+holds the retire pointer. A line that completes at edge c makes its waiting
+quads ready in the following cycle. The first is picked at edge c + 1 and taken
+by P at edge c + 2 at the earliest, and the others follow one a cycle. Replays
+have priority over new hits at P.
+
+7.3 Miss queue
+--------------
+
+The miss queue is counted in lines. A line is owed from the edge at which A
+allocates it until its eighth beat is taken, and at most ``MISS_DEPTH`` lines,
+16, are owed at once. The count is the fill-order queue's. After every edge two
+flags are registered from the count after that edge: room for one line when it
+is at most 15, and room for two when it is at most 14. A quad that allocates one
+or two lines completes A only when the flag for that number is set.
+
+7.4 Request and fill-order queues
 ---------------------------------
 
 New lines go to L2 in allocation order through the request queue, line 0 of a
 quad before its line 1. A quad that completes A at edge e writes its lines
 into the queue at e, and the miss port register loads the oldest at e + 1 at
 the earliest. The port register counts as the queue's oldest entry, so the
-store behind it holds 2 x ``MISS_DEPTH`` - 1 lines, 21 at depth 11. The port
-register does not load in ``mbist_mode``. ``miss_tag`` carries the quad tag of
-the quad whose lookup allocated the line.
+store behind it holds ``MISS_DEPTH`` - 1 lines, 15. The port register does not
+load in ``mbist_mode``. ``miss_tag`` carries the quad tag of the quad whose
+lookup allocated the line.
 
-The fill-order queue holds the line slot of every line allocated and not yet
-fully received, in the same order, and tells each returning line where it is
-written. It holds 2 x ``MISS_DEPTH`` entries. An entry is freed when the line's
-eighth beat is taken, and its slot then travels with the beats through the
-pairing. Both queues take two pushes a cycle (section 11.3).
+The fill-order queue holds the line slot of every line owed, in the same order,
+and tells each returning line where it is written. It holds ``MISS_DEPTH``
+entries. An entry is freed when the line's eighth beat is taken, and its slot
+then travels with the beats through the pairing. Both queues take two pushes a
+cycle, because one quad can allocate two lines. Neither can overflow, because
+the room flags count every line that either holds.
 
-7.3 Fill path
+7.5 Fill path
 -------------
 
 ``fill_ready`` is a flop output set from a count of the lines owed, which rises
@@ -593,26 +632,21 @@ Specification, section 2.5. Each accepted beat is registered and paired as
 section 5.4 gives. L2 returns lines in request order, with the eight beats of a
 line never interleaved with another line's, and may leave gaps between beats.
 
-7.4 Fill rate
+7.6 Fill rate
 -------------
 
 The fill bus delivers one beat per cycle, so a line takes eight cycles at full
 rate. To keep that rate, enough lines must be owed at once to cover the L2
-round trip. The derivation and the L2 latency that the rate assumes are given
-in section 11.6.
+round trip, and the quads that wait on them must find room. The lines owed are
+derived in section 11.6, and the waiting quads are bounded only by the 128
+reorder slots (section 11.7).
 
-7.5 Known limit
----------------
-
-Quads that wait on one filling line each take a miss-queue entry. On a cold
-texture at 1:1, where one line serves sixteen quads, the first ``MISS_DEPTH``
-quads on a line fill the queue, and the next line is not requested until the
-first returns. Fills then run well below one line per eight cycles. The limit
-is kept as an open item. The fill-stream run measures it as
-``fill_cycles_per_line_cold``, which was 69.5 cycles a line at an L2 latency of
-100, alike at ``MISS_DEPTH`` 8 and 11, so a deeper queue does not remove it. A
-fix would allocate miss-queue entries per line and keep each waiting quad's
-selects in its reserved reorder slot.
+On a cold texture at 1:1, one 8 x 8 line serves sixteen quads. Before this
+design, every waiting quad held one of eleven miss-queue entries, so the quads
+of one or two lines filled the queue, A stalled, and the next line was requested
+only when a fill returned: the fill-stream run measured 69.5 cycles a line at an
+L2 latency of 100 (second review, case 1). Waiting quads now take only their
+reorder slots, and lines are requested as soon as a quad names them.
 
 8 Register port
 ===============
@@ -681,7 +715,7 @@ chain of odd length ends in an inverter before its ``scan_out``. Each
 
 Clock gates sit behind the project's wrapper on an ASAP7 integrated clock-gate
 cell, with the test enable on ``scan_en``. There is one for each tag line, each
-miss-queue entry, each group of eight quad-tag slots and each wide pipeline data
+wait-store entry, each group of eight quad-tag slots and each wide pipeline data
 register. Every enable includes its domain's reset.
 
 9.3 Memory BIST
@@ -880,40 +914,32 @@ power grid and bump map are written as scripts that find objects by query.
 11.1 Use-count width
 --------------------
 
-A quad raises the count of a line at most once. The quads that can hold a
-count at one time are those in the miss queue, the one completing A, the one in
-P and the one whose last pass is in B. A count therefore never exceeds
-``MISS_DEPTH`` + 3, which is 14 at depth 11 and 19 at 16. Five bits (31) cover
-the whole accepted range, so the width does not change with the depth. Four
-bits would cover depth 11 but no depth above 12.
+A quad raises the count of a line at most once, and it holds the count from A
+until its last pass. Every quad that holds a count also holds a reorder slot,
+so a count never exceeds 128. Eight bits cover it. The five bits of the earlier
+design covered only the quads of an eleven-entry miss queue and the stages from
+A to B.
 
 11.2 Victim supply
 ------------------
 
-A line is pinned while its count is not zero or it is filling. Every filling
-line is named by the quad that allocated it, which waits in the miss queue
-until the line completes. The quads in the miss queue, in P and in B each pin at
-most two lines, and the quad at A names at most two more, which the search also
-leaves out. That is at most 2 x (``MISS_DEPTH`` + 3) lines, 28 at depth 11 and
-38 at depth 16. A group holds 16 lines, so at depth 11 at most one group can be
-wholly left out and at least three give a candidate, and at depth 16 at least
-two do. A quad with k new lines hits at most 2 - k lines, so at most 2 - k
-candidates are dropped and at least k remain. A therefore never waits for a
-victim at any accepted depth, and ``STALL_MISSQ`` counts only a full miss queue
-in practice.
+A line is pinned while its count is not zero or it is filling. Every waiting
+quad can pin two lines, so the 128 slots can pin all 64 lines, and A can wait
+for a victim. Such a wait ends. A pinned line is either filling, and every
+filling line is already in the request or fill-order queue, which drain without
+A, or it is named by an older quad. An older quad waits only for filling lines
+or for P, and it releases its lines at its last pass. A quad held for a victim
+counts as a miss-queue stall.
 
 11.3 Request and fill-order queues
 ----------------------------------
 
 A line stays in the request queue until it is sent, and in the fill-order queue
-until its eighth beat is taken. Its allocating quad stays in the miss queue over
-the same time, and each queued quad owns at most two new lines. Both queues
-therefore hold at most 2 x ``MISS_DEPTH`` lines, 22 at depth 11, which they are
-sized for. In the request queue the miss port register holds one of them, so
-its store holds 21. They take two pushes a cycle because one quad can allocate
-two lines at A. They can be full only when every miss-queue entry holds a
-two-line miss, and the miss queue is then full too, so A stalls before either
-queue could overflow.
+until its eighth beat is taken, so the fill-order queue holds every line that
+the request queue holds. Its count is the number of lines owed, and the room
+flags keep it at ``MISS_DEPTH``, 16, which both queues are sized for. In the
+request queue the miss port register holds one line, so its store holds 15.
+They take two pushes a cycle because one quad can allocate two lines at A.
 
 11.4 Output queue
 -----------------
@@ -941,26 +967,31 @@ conflict-free with single-port macros.
 11.6 Fill rate and L2 latency
 -----------------------------
 
-A miss-queue entry is held for about the L2 latency plus eight beat cycles and
-a few cycles of replay, which is about 112 cycles at an L2 latency of 100
-cycles. To deliver one line per eight cycles, 14 lines must be owed over that
-time. At depth 11 the queues allow 22 owed lines, so the rate of one line per
-eight cycles holds when each queued quad brings two new lines. A stream in
-which each quad brings one new line owes at most 11 lines and reaches about one
-line per ten cycles, and it would need depth 14 for eight. The fill-rate target
-is measured at an L2 latency of 100 cycles, from the miss handshake to the
-first beat, with each quad bringing two new lines. At depth d the rate is one
-line per about 112 / 2d cycles, or eight if that is more, so the target sets a
-lower bound of 7 on ``MISS_DEPTH``, which depth 11 meets.
+A line is owed from its allocation at A to its eighth beat. The miss port
+register loads it one edge after the allocation, L2 answers the handshake
+after its latency, and the eight beats follow, so a line is owed for about
+108 cycles at an L2 latency of 100 cycles, from the miss handshake to the first
+beat, with no wait in the request queue. To deliver one line per eight cycles,
+14 lines must be owed over that time. ``MISS_DEPTH`` of 16 lines covers 128
+cycles, which leaves 20 cycles for waits in the request queue and for gaps
+between beats. The fill-rate target is measured at an L2 latency of 100 cycles.
+
+A stream can ask for lines no faster than its quads name them. The request
+port takes one quad a cycle, so a cold texture at 1:1, with sixteen quads a
+line, asks for one line every sixteen cycles, and no design fills faster on it.
+A cold texture read at 2:1 minification, with four quads a line, asks for one
+line every four cycles, and the fill bus is then the limit at eight cycles a
+line. The testbench measures both.
 
 11.7 Reorder-buffer depth
 -------------------------
 
-A miss at the head holds the retire pointer for its round trip while later hits
-keep taking slots at one per cycle. The round trip at an L2 latency of 100
-cycles is about 100 cycles plus eight beats and about ten cycles of pipeline,
-which 128 slots cover. A longer L2 latency stalls A on a full buffer, and the
-counter ``STALL_ROB`` shows it.
+A quad holds its slot from A until it retires. A quad that waits for a line
+that it allocated holds it for the line's round trip, about 108 cycles, plus
+two cycles of pairing, two of replay, four from P to W and the retire, about
+120 cycles in all. New quads keep taking slots at one a cycle meanwhile, so
+128 slots cover the round trip at an L2 latency of 100 cycles. A longer L2
+latency stalls A on a full buffer, and the counter ``STALL_ROB`` shows it.
 
 11.8 Hit latency
 ----------------
