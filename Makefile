@@ -194,7 +194,7 @@ bench:
 
 .PHONY: ci
 ci:
-	$(SIGNOFF) run -j 4 signoff/tl1.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run -j 4 signoff/tl1.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory early
@@ -203,9 +203,10 @@ ci:
 .PHONY: signoff
 # The sign-off command, then the project's own checks; a failure of the first
 # does not keep the second from running.
+SIGNOFF_ARGS ?=
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run -j 4 signoff/tl1.toml || status=1; \
+	$(SIGNOFF) run -j 4 signoff/tl1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
