@@ -14,7 +14,6 @@
     "rtl/tl1_line_encode.sv",
     "rtl/tl1_mbist.sv",
     "rtl/tl1_miss_port.sv",
-    "rtl/tl1_miss_queue.sv",
     "rtl/tl1_out_queue.sv",
     "rtl/tl1_pass_plan.sv",
     "rtl/tl1_reg_bridge.sv",
@@ -30,7 +29,8 @@
     "rtl/tl1_tag_line.sv",
     "rtl/tl1_tap.sv",
     "rtl/tl1_victim.sv",
-    "rtl/tl1_victim_search.sv"
+    "rtl/tl1_victim_search.sv",
+    "rtl/tl1_wait_store.sv"
   ],
   "inc": [],
   "clocks": [

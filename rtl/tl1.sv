@@ -86,6 +86,7 @@ module tl1 (
 
   logic                   rob_full;
   logic [6:0]             rob_tail;
+  logic [6:0]             rob_head;
   logic                   rob_alloc;
   logic [15:0]            rob_alloc_tag;
   logic                   hit_valid;
@@ -131,6 +132,7 @@ module tl1 (
     .fill_data         (fill_data),
     .rob_full          (rob_full),
     .rob_tail          (rob_tail),
+    .rob_head          (rob_head),
     .rob_alloc         (rob_alloc),
     .rob_alloc_tag     (rob_alloc_tag),
     .hit_valid         (hit_valid),
@@ -179,6 +181,7 @@ module tl1 (
     .mbist_mode         (mbist_mode),
     .rob_full           (rob_full),
     .rob_tail           (rob_tail),
+    .rob_head           (rob_head),
     .rob_alloc          (rob_alloc),
     .rob_alloc_tag      (rob_alloc_tag),
     .hit_valid          (hit_valid),

@@ -47,13 +47,16 @@ module tl1_alloc
   output logic                             rob_alloc,
   output logic [QUAD_TAG-1:0]              rob_alloc_tag,
 
-  // Quad out, to pass planning or the miss queue
+  // Room for new lines in the miss queue
+  input  logic                             room_one,
+  input  logic                             room_two,
+
+  // Quad out, to pass planning or the wait store
   output quad_t                            quad,
   output logic                             hit_valid,
   input  logic                             hit_ready,
-  input  logic                             queue_full,
-  output logic                             queue_push,
-  output logic [1:0]                       queue_absent,
+  output logic                             wait_push,
+  output logic [1:0]                       wait_absent,
 
   // Events
   output logic [1:0]                       event_line_hit,
@@ -110,6 +113,7 @@ module tl1_alloc
   logic [1:0][1:0]                         victim_group;
   logic [1:0][SLOT_BITS-1:0]               victim_slot;
   logic                                    victims_enough;
+  logic                                    room_enough;
   logic [1:0][SLOT_BITS-1:0]               final_slot;
 
   // Completion
@@ -322,8 +326,17 @@ module tl1_alloc
   // Completion
   // ---------------------------------------------------------------------------
 
+  // A quad that only names filling lines needs no room
+  always_comb begin
+    case (need)
+      2'b00:   room_enough = 1'b1;
+      2'b11:   room_enough = room_two;
+      default: room_enough = room_one;
+    endcase
+  end
+
   assign hit_valid  = a_valid && !rob_full && all_present;
-  assign miss_valid = a_valid && !rob_full && !all_present && !queue_full && victims_enough;
+  assign miss_valid = a_valid && !rob_full && !all_present && room_enough && victims_enough;
   assign complete   = (hit_valid && hit_ready) || miss_valid;
 
   assign advance       = complete;
@@ -336,9 +349,9 @@ module tl1_alloc
   assign quad.named      = a_named;
   assign quad.select     = a_select;
 
-  assign queue_push      = miss_valid;
-  assign queue_absent[0] = a_named[0] && !line_present[0];
-  assign queue_absent[1] = a_named[1] && !line_present[1];
+  assign wait_push      = miss_valid;
+  assign wait_absent[0] = a_named[0] && !line_present[0];
+  assign wait_absent[1] = a_named[1] && !line_present[1];
 
   // ---------------------------------------------------------------------------
   // New lines and use counts
@@ -368,8 +381,8 @@ module tl1_alloc
     end else begin
       event_line_hit    <= complete ? (2'(found[0]) + 2'(found[1])) : 2'd0;
       event_line_miss   <= complete ? (2'(need[0]) + 2'(need[1])) : 2'd0;
-      event_stall_rob   <= a_valid && rob_full && (all_present ? hit_ready : (!queue_full && victims_enough));
-      event_stall_missq <= a_valid && !all_present && (queue_full || !victims_enough);
+      event_stall_rob   <= a_valid && rob_full && (all_present ? hit_ready : (room_enough && victims_enough));
+      event_stall_missq <= a_valid && !all_present && !(room_enough && victims_enough);
     end
   end
 

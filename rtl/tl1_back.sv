@@ -13,6 +13,7 @@ module tl1_back
 
   output logic                                   rob_full,
   output logic [6:0]                             rob_tail,
+  output logic [6:0]                             rob_head,
   input  logic                                   rob_alloc,
   input  logic [15:0]                            rob_alloc_tag,
 
@@ -178,7 +179,6 @@ module tl1_back
 
   logic                                retire;
   logic                                rob_empty;
-  logic [ROB_BITS-1:0]                 rob_head;
   logic                                head_complete;
   logic [QUAD_TAG-1:0]                 head_tag;
 

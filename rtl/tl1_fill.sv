@@ -15,6 +15,10 @@ module tl1_fill
   input  logic [1:0]                       push,
   input  logic [1:0][SLOT_BITS-1:0]        push_slot,
 
+  // Room for new lines, after the last edge
+  output logic                             room_one,
+  output logic                             room_two,
+
   // A line sent on the miss port
   input  logic                             sent,
 
@@ -34,7 +38,7 @@ module tl1_fill
   output logic [SLOT_BITS-1:0]             complete_slot
 );
 
-  localparam int ORDER       = 2 * MISS_DEPTH;
+  localparam int ORDER       = MISS_DEPTH;
   localparam int INDEX_BITS  = $clog2(ORDER);
   localparam int COUNT_BITS  = $clog2(ORDER + 1);
   localparam int BEAT_BITS   = 3;
@@ -47,6 +51,9 @@ module tl1_fill
   logic [COUNT_BITS-1:0]                   order_count;
   logic [1:0]                              push_count;
   logic [SLOT_BITS-1:0]                    first_slot;
+  logic [COUNT_BITS-1:0]                   order_pushed;
+  logic [4:0]                              fit;
+  logic [3:0]                              room_next;
 
   // Fill port
   logic                                    ready;
@@ -79,6 +86,9 @@ module tl1_fill
   assign first_slot       = push[0] ? push_slot[0] : push_slot[1];
   assign write_index_next = step(write_index);
 
+  // The eighth beat comes late from the fill port, so it selects last
+  assign order_pushed = order_count + COUNT_BITS'(push_count);
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ORDER; e++) begin
       if ((push_count == 2'd2) && (write_index_next == INDEX_BITS'(e))) begin
@@ -103,7 +113,36 @@ module tl1_fill
       if (line_done) begin
         read_index <= step(read_index);
       end
-      order_count <= order_count + COUNT_BITS'(push_count) - COUNT_BITS'(line_done);
+      order_count <= line_done ? order_pushed - 1'b1 : order_pushed;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Room flags
+  // ---------------------------------------------------------------------------
+
+  // The count is compared with every number of lines it may gain before the
+  // edge, because the pushes come from the late completion of A and the
+  // eighth beat from the fill port. fit[k] is set when k more lines fit.
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      fit[k] = (32'(order_count) + k) <= ORDER;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      room_next[k] = line_done ? fit[k] : fit[k + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      room_one <= 1'b1;
+      room_two <= 1'b1;
+    end else begin
+      room_one <= room_next[push_count];
+      room_two <= room_next[push_count + 2'd1];
     end
   end
 
@@ -220,6 +259,12 @@ module tl1_fill
         else $error("fill beat with no line in the fill-order queue");
       assert (!sent || (owed < COUNT_BITS'(ORDER)))
         else $error("more lines owed than the fill-order queue holds");
+      assert (32'(order_count) <= MISS_DEPTH)
+        else $error("more than MISS_DEPTH lines owed");
+      assert (!(push_count == 2'd2) || room_two)
+        else $error("two new lines without room for two");
+      assert (!(push_count == 2'd1) || room_one)
+        else $error("a new line without room for one");
     end
   end
 

@@ -31,6 +31,7 @@ module tl1_front (
   // Reorder slot
   input  logic                   rob_full,
   input  logic [6:0]             rob_tail,
+  input  logic [6:0]             rob_head,
   output logic                   rob_alloc,
   output logic [15:0]            rob_alloc_tag,
 
@@ -90,13 +91,14 @@ module tl1_front (
   logic [3:0][SLOT_BITS-1:0]               candidate_slot;
   logic [1:0]                              group_start;
 
-  // Miss queue
+  // Wait store
   quad_t                                   quad;
-  logic                                    queue_full;
-  logic                                    queue_push;
-  logic [1:0]                              queue_absent;
+  logic                                    wait_push;
+  logic [1:0]                              wait_absent;
 
   // Miss and fill
+  logic                                    room_one;
+  logic                                    room_two;
   logic                                    sent;
   logic                                    complete_valid;
   logic [SLOT_BITS-1:0]                    complete_slot;
@@ -191,12 +193,13 @@ module tl1_front (
     .rob_tail          (rob_tail),
     .rob_alloc         (rob_alloc),
     .rob_alloc_tag     (rob_alloc_tag),
+    .room_one          (room_one),
+    .room_two          (room_two),
     .quad              (quad),
     .hit_valid         (hit_valid),
     .hit_ready         (hit_ready),
-    .queue_full        (queue_full),
-    .queue_push        (queue_push),
-    .queue_absent      (queue_absent),
+    .wait_push         (wait_push),
+    .wait_absent       (wait_absent),
     .event_line_hit    (event_line_hit),
     .event_line_miss   (event_line_miss),
     .event_stall_rob   (event_stall_rob),
@@ -206,19 +209,19 @@ module tl1_front (
   assign hit_quad = quad;
 
   // ---------------------------------------------------------------------------
-  // Miss queue and replay
+  // Wait store and replay
   // ---------------------------------------------------------------------------
 
-  tl1_miss_queue u_miss_queue (
+  tl1_wait_store u_wait_store (
     .clk            (clk),
     .core_rst       (core_rst),
     .scan_en        (scan_en),
-    .push           (queue_push),
+    .push           (wait_push),
     .push_quad      (quad),
-    .push_absent    (queue_absent),
-    .full           (queue_full),
+    .push_absent    (wait_absent),
     .complete_valid (complete_valid),
     .complete_slot  (complete_slot),
+    .rob_head       (rob_head),
     .replay_valid   (replay_valid),
     .replay_ready   (replay_ready),
     .replay_quad    (replay_quad)
@@ -256,6 +259,8 @@ module tl1_front (
     .mbist_mode       (mbist_mode),
     .push             (allocate),
     .push_slot        (allocate_slot),
+    .room_one         (room_one),
+    .room_two         (room_two),
     .sent             (sent),
     .fill_valid       (fill_valid),
     .fill_ready       (fill_ready),

@@ -27,8 +27,8 @@ module tl1_miss_port
 );
 
   // The port register is the queue's oldest entry, so the store holds one
-  // entry fewer than the 2 x MISS_DEPTH lines that can be waiting.
-  localparam int STORE       = 2 * MISS_DEPTH - 1;
+  // entry fewer than the MISS_DEPTH lines that can be owed.
+  localparam int STORE       = MISS_DEPTH - 1;
   localparam int INDEX_BITS  = $clog2(STORE);
   localparam int COUNT_BITS  = $clog2(STORE + 1);
   localparam int ENTRY_BITS  = LINE_BITS + QUAD_TAG;

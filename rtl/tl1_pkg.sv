@@ -23,8 +23,11 @@ package tl1_pkg;
   localparam int FILL_WIDTH   = 256;
   localparam int MACROS       = BANKS + ROB_MACROS;
 
-  // Miss-queue depth, 4 to 16, set by trial synthesis
-  localparam int MISS_DEPTH   = 11;
+  // Lines owed to L2 at once, 4 to 16, set against the L2 round trip
+  localparam int MISS_DEPTH   = 16;
+
+  // Use count of a tag line: every reorder slot can name one line
+  localparam int USE_COUNT_BITS = 8;
 
   // Quad descriptor from lookup to pass planning
   typedef struct packed {

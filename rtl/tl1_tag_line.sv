@@ -28,10 +28,12 @@ module tl1_tag_line
   output logic                        unused
 );
 
-  localparam int COUNT_BITS = 5;
+  localparam int COUNT_BITS = USE_COUNT_BITS;
 
   logic                    line_clock;
   logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   count_kept;
+  logic [COUNT_BITS-1:0]   count_raised;
 
   // ---------------------------------------------------------------------------
   // Compare
@@ -45,6 +47,11 @@ module tl1_tag_line
   // ---------------------------------------------------------------------------
   // Line state
   // ---------------------------------------------------------------------------
+
+  // Both counts are worked out ahead, so the late completion of A only
+  // selects one
+  assign count_kept   = lower ? count - 1'b1 : count;
+  assign count_raised = lower ? count : count + 1'b1;
 
   tl1_clock_gate u_gate (
     .clk         (clk),
@@ -70,11 +77,7 @@ module tl1_tag_line
         filling <= 1'b0;
       end
 
-      if (raise && !lower) begin
-        count <= count + 1'b1;
-      end else if (lower && !raise) begin
-        count <= count - 1'b1;
-      end
+      count <= raise ? count_raised : count_kept;
     end
   end
 
