@@ -6,7 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 filter=${1:-}
 period="+period_ns=1"
 
@@ -27,9 +28,9 @@ runs=(
 
 # Build
 mkdir -p "$build"
-sources=(rtl/tl1_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/tl1_pkg.sv$') rtl/models/*.sv tb/models/*.sv tb/tl1_tb.sv)
+sources=("$rtl/tl1_pkg.sv" $(ls "$rtl"/*.sv | grep -v "^$rtl/tl1_pkg.sv\$") "$rtl"/models/*.sv tb/models/*.sv tb/tl1_tb.sv)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-     -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j 4 -Itb -Irtl \
+     -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j 4 -Itb -I"$rtl" \
      --Mdir "$build/obj" -o tl1_tb --top-module tl1_tb "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
   echo "build failed; see $build/build.log"
