@@ -155,6 +155,19 @@ def bilinear(stream, texture, x0, y0, unnamed_line1=False, same_line=False):
     return Quad(line0, line1, selects, stream.tag())
 
 
+def minified(stream, texture, x0, y0):
+    """2:1 bilinear quad: pixel p samples (x0 + 2p[0], y0 + 2p[1]), a 4x4 footprint."""
+    selects = []
+    for pixel in range(4):
+        for dy in range(2):
+            for dx in range(2):
+                line, texel = texture.texel(x0 + 2 * (pixel & 1) + dx, y0 + 2 * (pixel >> 1) + dy)
+                assert line == texture.texel(x0, y0)[0], "a minified quad stays in one line"
+                selects.append((False, texel))
+    line = texture.texel(x0, y0)[0]
+    return Quad(line, line, selects, stream.tag())
+
+
 def random_bilinear(stream, texture):
     """Bilinear quad at a random spot that touches at most two tiles."""
     while True:
@@ -257,6 +270,16 @@ def case_fills():
                 y0 = min(2 * row, 5)
                 stream.add(bilinear(stream, texture, x0, y0), drain=first)
                 first = False
+
+    # Cold texture at 2:1, four quads a line: new lines come faster than the
+    # fill bus returns them
+    stream.start_segment()
+    tiles = 32
+    texture = Texture(stream.new_lines(tiles), tiles)
+    for tile in range(tiles):
+        for y0 in (0, 4):
+            for x0 in (0, 4):
+                stream.add(minified(stream, texture, 8 * tile + x0, y0), drain=tile == 0 and x0 + y0 == 0)
     return stream
 
 

@@ -182,7 +182,7 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // fills: fill stream, then a cold 1:1 texture
+  // fills: fill stream, then cold textures at 1:1 and 2:1
   // ---------------------------------------------------------------------------
 
   task automatic test_fills();
@@ -192,9 +192,17 @@
     first_line = lines_done;
     play_drained(0);
     figure_fill_rate("fill_cycles_per_line", first_line, 40, 20, 200, 8);
+
+    // Sixteen quads a line, one quad a cycle at the request port: at best
+    // one line every 16 cycles
     first_line = lines_done;
     play_drained(1);
-    figure_fill_rate("fill_cycles_per_line_cold", first_line, 3, 0, 10, 0);
+    figure_fill_rate("fill_cycles_per_line_cold", first_line, 3, 0, 10, 16);
+
+    // Four quads a line: the fill bus sets the pace
+    first_line = lines_done;
+    play_drained(2);
+    figure_fill_rate("fill_cycles_per_line_minified", first_line, 4, 0, 10, 8);
     check_counters("fills");
   endtask
 
