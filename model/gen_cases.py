@@ -419,7 +419,10 @@ def case_directed():
     for index, line in enumerate(reversed(resident)):
         stream.add(split_quad(stream, line, stream.new_line()), drain=index == 0)
 
-    # Two misses on one new line, miss queue one short of full, depths 4 to 16
+    # Two quads on one new line with the miss queue one line short of full,
+    # depths 4 to 16: the fillers owe all lines but one, the first quad on the
+    # shared line takes the last, and the two later quads name only that
+    # filling line, so they pass lookup without room
     for fillers in range(3, 16):
         stream.start_segment()
         for index in range(fillers):
@@ -456,7 +459,7 @@ def case_directed():
             stream.add(rows_quad(stream, lines[(hold + 2) % 8], lines[hold % 8], 2, two_lines=True))
             stream.add(rows_quad(stream, lines[(hold + 3) % 8], lines[hold % 8], 3, banks=(2,)))
 
-    # A quad on a filling line reaches the miss queue as the line completes.
+    # A quad on a filling line reaches the wait store as the line completes.
     # The testbench runs these at an L2 latency of 40, so the second quad's
     # gap sweeps the completion edge.
     for gap in range(36, 64):
@@ -487,6 +490,90 @@ def case_directed():
         stream.add(split_quad(stream, resident[index], resident[index + 1]), drain=index == 0)
     stream.start_segment()
     stream.add(split_quad(stream, resident[0], stream.new_line()), drain=True)
+    recent = resident
+
+    # One slow line and 140 quads on it: the first 128 fill every reorder
+    # slot while they wait, the rest wait at lookup for a slot
+    stream.start_segment()
+    slow = Texture([stream.new_line()], 1)
+    for index in range(140):
+        if index % 7 == 6:
+            stream.add(line1_only(stream, slow.lines[0], 5 * index), drain=index == 0)
+        else:
+            x0, y0 = stream.random.randrange(6), stream.random.randrange(6)
+            stream.add(bilinear(stream, slow, x0, y0), drain=index == 0)
+
+    # Back-to-back replays: 64 one-pass quads wait on one line
+    stream.start_segment()
+    shared = Texture([stream.new_line()], 1)
+    for index in range(64):
+        x0, y0 = stream.random.randrange(6), stream.random.randrange(6)
+        stream.add(bilinear(stream, shared, x0, y0), drain=index == 0)
+
+    # Replays of one to four passes waiting on either of two lines or both,
+    # among hits on resident lines that pass them
+    stream.start_segment()
+    fresh = stream.new_lines(2)
+    stream.add(split_quad(stream, fresh[0], fresh[1]), drain=True)
+    for index in range(80):
+        kind = index % 5
+        other = recent[2 + stream.random.randrange(62)]
+        if kind == 0:
+            stream.add(random_selects(stream, fresh[0], fresh[1], 0.5))
+        elif kind == 1:
+            stream.add(random_selects(stream, fresh[1], other, 0.3))
+        elif kind == 2:
+            stream.add(rows_quad(stream, fresh[0], other, 1 + index % 4, banks=(index % 4,), two_lines=True))
+        elif kind == 3:
+            stream.add(line1_only(stream, fresh[index % 2], 3 * index))
+        else:
+            stream.add(split_quad(stream, other, recent[2 + stream.random.randrange(62)]))
+
+    # Room in the miss queue, depths 4 to 16. The testbench holds the miss
+    # port, so no line returns, and plays the three segments of its depth.
+    for depth in range(4, 17):
+        # All lines owed: quads on filling lines pass, a new line waits
+        stream.start_segment()
+        owed = stream.new_lines(depth)
+        for index, line in enumerate(owed):
+            stream.add(line0_only(stream, line), drain=index == 0)
+        for index in range(4):
+            stream.add(line0_only(stream, owed[index % depth], 16 * index + 1))
+        stream.add(line0_only(stream, stream.new_line(), 8))
+        stream.add(line1_only(stream, owed[-1], 24))
+
+        # Two lines short: a quad of two new lines passes, then a new line waits
+        stream.start_segment()
+        owed = stream.new_lines(depth - 2)
+        for index, line in enumerate(owed):
+            stream.add(line0_only(stream, line), drain=index == 0)
+        stream.add(split_quad(stream, stream.new_line(), stream.new_line()))
+        stream.add(line0_only(stream, owed[0], 40))
+        stream.add(line0_only(stream, stream.new_line(), 12))
+
+        # One line short: a quad of two new lines waits
+        stream.start_segment()
+        owed = stream.new_lines(depth - 1)
+        for index, line in enumerate(owed):
+            stream.add(line0_only(stream, line), drain=index == 0)
+        stream.add(split_quad(stream, stream.new_line(), stream.new_line()))
+        stream.add(line0_only(stream, owed[0], 20))
+
+    # Victims short, from reset: 62 resident lines and two filling ones. One
+    # waiting quad pins a resident line behind the first filling line, the
+    # others pin the rest behind the second, and a quad with a new line waits
+    # for a victim until the first filling line completes.
+    resident = stream.new_lines(62)
+    stream.start_segment()
+    for index in range(0, 62, 2):
+        stream.add(split_quad(stream, resident[index], resident[index + 1]), drain=index == 0)
+    stream.start_segment()
+    early, late = stream.new_lines(2)
+    stream.add(line0_only(stream, early), drain=True)
+    stream.add(line0_only(stream, late))
+    for index, line in enumerate(resident):
+        stream.add(split_quad(stream, early if index == 0 else late, line, 4 + index % 9))
+    stream.add(line0_only(stream, stream.new_line(), 33))
     return stream
 
 

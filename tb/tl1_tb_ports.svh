@@ -241,6 +241,7 @@
   longint miss_hold_until;
   int     latency_min;
   int     latency_max;
+  int     scripted_latency [$];
   int     fill_gap_share;
   int     request_gap_share;
   bit     phase_shuffle;
@@ -254,6 +255,7 @@
     miss_hold_until       = 0;
     latency_min           = 100;
     latency_max           = 100;
+    scripted_latency.delete();
     fill_gap_share        = 0;
     request_gap_share     = 0;
     phase_shuffle         = 1'b0;
@@ -345,6 +347,7 @@
     held_texel  = 1'b0;
     held_miss   = 1'b0;
     source_armed = 1'b0;
+    scripted_latency.delete();
     clear_counts();
   endfunction
 
@@ -459,6 +462,8 @@
     latency = latency_min;
     if (latency_max > latency_min)
       latency = latency_min + int'(random_word(4) % 32'(latency_max - latency_min + 1));
+    if (scripted_latency.size() > 0)
+      latency = scripted_latency.pop_front();
     slot = (owed_head + owed_count) % OWED_SIZE;
     owed_line[slot]  = sampled_miss_line;
     owed_ready[slot] = edge_number + latency;

@@ -266,6 +266,180 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed cases of the wait store and the line-counted miss queue
+  // ---------------------------------------------------------------------------
+
+  localparam int SEGMENT_ALL_SLOTS     = 121;
+  localparam int SEGMENT_BURST         = 122;
+  localparam int SEGMENT_MIXED_REPLAYS = 123;
+  localparam int SEGMENT_ROOM          = 124;
+  localparam int SEGMENT_VICTIM_WARM   = 163;
+  localparam int SEGMENT_VICTIMS       = 164;
+  localparam int ROB_SLOTS             = 128;
+  localparam int BURST_MARGIN          = 20;
+  localparam int HOLD_FOREVER          = 1000000;
+
+  // P takes replays one a cycle from the second edge after the line
+  // completes, so the last waiter leaves within its group's pass count plus
+  // the length of the pipeline after the line's beat 7.
+  task automatic check_replay_burst(input string what, input int segment, input int count,
+                                    input int line_number);
+    int     first;
+    int     passes;
+    longint done;
+    longint last;
+    first  = segment_first[segment];
+    passes = 0;
+    last   = -1;
+    if (lines_done <= line_number)
+      fatal_error($sformatf("%s: line %0d of the run never completed", what, line_number));
+    done = line_done_edge[line_number];
+    for (int i = first; i < first + count; i++) begin
+      if (accept_edge[i] < 0 || retire_edge[i] < 0)
+        fatal_error($sformatf("%s: quad %0d never returned", what, i));
+      if (accept_edge[i] >= done) begin
+        report_error($sformatf("%s: quad %0d was taken at edge %0d, after its line's last beat at %0d, so it never waited",
+                               what, i, accept_edge[i], done));
+        return;
+      end
+      passes = passes + quad_passes(i);
+      if (retire_edge[i] > last)
+        last = retire_edge[i];
+    end
+    $display("%s: %0d waiting quads of %0d passes, the last left %0d cycles after its line's beat 7",
+             what, count, passes, last - done);
+    if (last - done > longint'(passes + BURST_MARGIN))
+      report_error($sformatf("%s: the last of %0d waiting quads left at edge %0d, %0d cycles after its line's beat 7 at %0d, more than %0d passes plus %0d",
+                             what, count, last, last - done, done, passes, BURST_MARGIN));
+  endtask
+
+  task automatic expect_counting(input logic [5:0] address, input string what);
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    reg_read_word(address, first_value);
+    reg_read_word(address, second_value);
+    if ($isunknown({first_value, second_value}) || first_value == 32'h0 || second_value <= first_value)
+      report_error($sformatf("%s: register %h read %0d then %0d, expected a count that keeps rising",
+                             what, address, first_value, second_value));
+  endtask
+
+  // One slow line: every reorder slot holds a quad waiting on it, and the
+  // quads behind them wait at lookup for a slot
+  task automatic directed_all_slots();
+    int line_number;
+    int latency;
+    latency     = 600;
+    clear_counters();
+    line_number = lines_done;
+    scripted_latency.push_back(latency);
+    start_segment(SEGMENT_ALL_SLOTS);
+    wait_cycles(300);
+    $display("all slots waiting: %0d quads taken at cycle %0d with their line owed", queue_count, cycle);
+    if (queue_count <= ROB_SLOTS)
+      report_error($sformatf("all slots waiting: %0d quads taken while their line is owed, expected more than %0d",
+                             queue_count, ROB_SLOTS));
+    expect_counting(REG_STALL_ROB, "all slots waiting: STALL_ROB with every slot held by a waiting quad");
+    reg_expect(REG_STALL_MISSQ, 32'h0, "all slots waiting: STALL_MISSQ of quads that name only a filling line");
+    if (lines_done != line_number)
+      report_error("all slots waiting: the slow line returned before the checks were made");
+    wait_sent();
+    wait_drained();
+    check_replay_burst("all slots waiting", SEGMENT_ALL_SLOTS, ROB_SLOTS, line_number);
+    reg_expect_range(REG_STALL_ROB, latency - 200, latency, "all slots waiting: STALL_ROB over the slow line");
+    reg_expect(REG_STALL_MISSQ, 32'h0, "all slots waiting: STALL_MISSQ after the slow line");
+    reg_expect(REG_LINE_MISSES, 32'd1, "all slots waiting: LINE_MISSES of one line");
+    reg_expect(REG_LINE_HITS, 32'd139, "all slots waiting: LINE_HITS of 139 quads on the filling line");
+    check_counters("all slots waiting");
+  endtask
+
+  task automatic directed_replay_bursts();
+    int line_number;
+    line_number = lines_done;
+    play_drained(SEGMENT_BURST);
+    check_replay_burst("replay burst", SEGMENT_BURST, 64, line_number);
+    play_drained(SEGMENT_MIXED_REPLAYS);
+    check_counters("replays of two lines among hits");
+  endtask
+
+  // The miss port is held so that no line returns while the counters are read
+  task automatic room_case(input int segment, input int held_misses, input int held_hits, input int misses,
+                           input int hits, input string what);
+    clear_counters();
+    miss_hold_until = cycle + HOLD_FOREVER;
+    start_segment(segment);
+    wait_cycles(150);
+    reg_expect(REG_LINE_MISSES, 32'(held_misses), {what, ": LINE_MISSES with the miss port held"});
+    reg_expect(REG_LINE_HITS, 32'(held_hits), {what, ": LINE_HITS of quads on filling lines with the miss port held"});
+    expect_counting(REG_STALL_MISSQ, {what, ": STALL_MISSQ of a quad held for room"});
+    miss_hold_until = 0;
+    wait_sent();
+    wait_drained();
+    reg_expect(REG_LINE_MISSES, 32'(misses), {what, ": LINE_MISSES after the miss port opened"});
+    reg_expect(REG_LINE_HITS, 32'(hits), {what, ": LINE_HITS after the miss port opened"});
+    reg_expect(REG_STALL_ROB, 32'h0, {what, ": STALL_ROB of quads held for room"});
+    check_counters(what);
+  endtask
+
+  task automatic directed_room();
+    int depth;
+    int segment;
+    depth = tl1_pkg::MISS_DEPTH;
+    if (depth < 4 || depth > 16)
+      fatal_error($sformatf("MISS_DEPTH %0d is outside the cases' range of 4 to 16", depth));
+    segment = SEGMENT_ROOM + 3 * (depth - 4);
+    room_case(segment, depth, 4, depth + 1, 5, "room with every line owed");
+    room_case(segment + 1, depth, 1, depth + 1, 1, "room for two lines");
+    room_case(segment + 2, depth - 1, 0, depth + 1, 1, "room for one line only");
+  endtask
+
+  // All 64 lines pinned: two filling, 62 resident lines named by quads that
+  // wait on them. The quad with a new line waits for a victim until the
+  // early line's waiter releases its resident line, long before the late
+  // line returns.
+  task automatic directed_victims();
+    int done_before;
+    int requested_before;
+    int early_latency;
+    int waited;
+    early_latency = 600;
+    core_reset_quiet(4);
+    play_drained(SEGMENT_VICTIM_WARM);
+    clear_counters();
+    done_before      = lines_done;
+    requested_before = lines_requested;
+    scripted_latency.push_back(early_latency);
+    scripted_latency.push_back(3 * early_latency);
+    start_segment(SEGMENT_VICTIMS);
+    wait_cycles(150);
+    if (lines_requested - requested_before != 2)
+      report_error($sformatf("victims short: %0d lines requested with every line pinned, expected the two filling lines",
+                             lines_requested - requested_before));
+    expect_counting(REG_STALL_MISSQ, "victims short: STALL_MISSQ of a quad held for a victim");
+    reg_expect(REG_LINE_MISSES, 32'd2, "victims short: LINE_MISSES with every line pinned");
+    if (lines_done != done_before)
+      report_error("victims short: the early line returned before the checks were made");
+
+    // Early line back
+    waited = 0;
+    while (lines_done == done_before && waited < 4 * early_latency) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(60);
+    if (lines_requested - requested_before != 3 || lines_done - done_before != 1)
+      report_error($sformatf("victims short: %0d lines requested and %0d returned 60 cycles after the early line, expected the new line requested while the late line is owed",
+                             lines_requested - requested_before, lines_done - done_before));
+    wait_sent();
+    wait_drained();
+    reg_expect_range(REG_STALL_MISSQ, early_latency - 150, early_latency,
+                     "victims short: STALL_MISSQ until the early line's waiter released its pin");
+    reg_expect(REG_LINE_MISSES, 32'd3, "victims short: LINE_MISSES");
+    reg_expect(REG_LINE_HITS, 32'd124, "victims short: LINE_HITS of 62 quads on a filling and a resident line");
+    reg_expect(REG_STALL_ROB, 32'h0, "victims short: STALL_ROB");
+    check_counters("victims short");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // directed: review findings and model counterexamples
   // ---------------------------------------------------------------------------
 
@@ -286,8 +460,9 @@
     play_drained(6);
     reg_write_word(REG_POLICY, 32'h0);
 
-    // Two misses on one new line, miss queue one short of full: the fillers
-    // and the shared line miss once each, and the two later quads hit
+    // Two quads on one new line with the miss queue one line short of full:
+    // the fillers and the shared line miss once each, and the two later
+    // quads name only the filling line, so they pass without room and hit
     for (int segment = 7; segment <= 19; segment++) begin
       clear_counters();
       play_drained(segment);
@@ -314,7 +489,7 @@
       play_drained(segment);
     end
 
-    // Miss-queue push in the cycle its line completes
+    // Wait-store push in the cycle its line completes
     latency_min = 40;
     latency_max = 40;
     for (int segment = 74; segment < 102; segment++)
@@ -337,6 +512,12 @@
     reg_expect(REG_LINE_HITS, 32'd1, "LINE_HITS of a quad hitting the next victim candidate");
     reg_expect(REG_LINE_MISSES, 32'd1, "LINE_MISSES of a quad hitting the next victim candidate");
     check_counters("own hit line as victim candidate");
+
+    // Wait store and line-counted miss queue
+    directed_all_slots();
+    directed_replay_bursts();
+    directed_room();
+    directed_victims();
   endtask
 
   // ---------------------------------------------------------------------------
