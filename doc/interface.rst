@@ -725,10 +725,10 @@ Adamant-TL1 Specification, section 11, derives them.
      - Cold texture read at 2:1 minification, four quads a line, L2 latency
        of 100 cycles
    * - ``fill_cycles_per_line_cold``
-     - at most 16
+     - at most 20
      - Cold texture at 1:1, sixteen quads a line, L2 latency of 100 cycles.
-       The request port takes one quad a cycle, so the stream asks for one
-       line every sixteen cycles and no design fills faster on it
+       Each line costs the banks sixteen read passes and four pair writes,
+       so no design fills faster than one line every twenty cycles on it
    * - ``hit_latency_cycles``
      - at most 10
      - Hits of one to four passes with an empty buffer, ``tex_ready`` high and

@@ -976,12 +976,22 @@ beat, with no wait in the request queue. To deliver one line per eight cycles,
 cycles, which leaves 20 cycles for waits in the request queue and for gaps
 between beats. The fill-rate target is measured at an L2 latency of 100 cycles.
 
-A stream can ask for lines no faster than its quads name them. The request
-port takes one quad a cycle, so a cold texture at 1:1, with sixteen quads a
-line, asks for one line every sixteen cycles, and no design fills faster on it.
-A cold texture read at 2:1 minification, with four quads a line, asks for one
-line every four cycles, and the fill bus is then the limit at eight cycles a
-line. The testbench measures both.
+A cold stream also costs the banks time. Each line takes four pair-write cycles,
+in which P issues no pass, and each of its quads takes at least one read pass.
+A cold texture at 1:1 has sixteen one-pass quads a line, so it needs twenty
+bank cycles a line, and no design with single-port banks fills faster on it.
+Its quads arrive one a cycle, so the request port alone would allow one line
+every sixteen cycles. A cold texture read at 2:1 minification, with four quads
+a line, asks for one line every four cycles, and the fill bus is then the limit
+at eight cycles a line. The testbench measures both, against bounds of twenty
+and eight cycles a line.
+
+On the twenty-line stream of the fill-stream run, lines complete every sixteen
+cycles until the reorder buffer is full and every twenty to twenty-two cycles
+after that, which averages 18.62. A trace of the run puts the cycles over
+twenty on the registered full flag of the buffer, which leaves P idle for a
+cycle now and then. A sixty-line copy of the stream, run once outside the
+testbench's cases, averaged 19.61 cycles a line.
 
 11.7 Reorder-buffer depth
 -------------------------

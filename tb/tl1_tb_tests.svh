@@ -193,11 +193,11 @@
     play_drained(0);
     figure_fill_rate("fill_cycles_per_line", first_line, 40, 20, 200, 8);
 
-    // Sixteen quads a line, one quad a cycle at the request port: at best
-    // one line every 16 cycles
+    // Sixteen one-pass quads a line and four bank cycles of fill writes: at
+    // best one line every 20 cycles
     first_line = lines_done;
     play_drained(1);
-    figure_fill_rate("fill_cycles_per_line_cold", first_line, 3, 0, 10, 16);
+    figure_fill_rate("fill_cycles_per_line_cold", first_line, 3, 0, 10, 20);
 
     // Four quads a line: the fill bus sets the pace
     first_line = lines_done;
