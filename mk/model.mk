@@ -17,7 +17,11 @@ MODEL_FAULTS   := \
   tl1_pipeline:2:lookup at A disagrees with the tag array \
   tl1_pipeline:3:deadlock \
   tl1_pipeline:4:merged slot retires with a pass missing \
-  tl1_pipeline:5:two output-queue pushes on one edge
+  tl1_pipeline:5:two output-queue pushes on one edge \
+  tl1_pipeline:6:no entry replayed twice \
+  tl1_pipeline:7:lines owed exceed the depth \
+  tl1_pipeline:8:use count overflow \
+  tl1_pipeline:9:entry pushed while valid
 
 .PHONY: model model-check-rumur
 

@@ -4,24 +4,27 @@
 
 -- ---------------------------------------------------------------- Sizes -----
 const
-  NADDR      : 2;     -- line addresses
+  NADDR      : 4;     -- line addresses
   NTAG       : 3;     -- tag lines
-  NROB       : 3;     -- reorder slots
-  MISSDEPTH  : 2;     -- miss-queue entries
-  QDEPTH     : 4;     -- request and fill-order queues, 2 x MISSDEPTH
-  L2DEPTH    : 4;     -- lines owed by L2
+  NROB       : 3;     -- reorder slots and wait-store entries
+  MISSDEPTH  : 2;     -- lines owed
   ODEPTH     : 3;     -- output queue
   MAXPASS    : 2;     -- passes of one quad
-  MAXCOUNT   : 7;     -- use-count range
-  QUADS      : 5;     -- quads in one run
+  QUADS      : 4;     -- quads in one run
 
   -- 0 is the design. Each other value removes one rule, to show that a check fails:
   -- 1 A keeps a victim candidate equal to its own hit slot (DR-01)
   -- 2 A does not write its corrected lookup back (DR-02)
-  -- 3 a miss-queue push ignores the line completing in the same cycle
+  -- 3 a wait-store push ignores the line completing in the same cycle
   -- 4 head merge decided per pass instead of at the first pass
   -- 5 head merge taken while a D read is in flight
+  -- 6 the replay pick does not leave out the entry that P takes
+  -- 7 a quad with two new lines reads the room-for-one flag
+  -- 8 use counts one short of the reorder slots
+  -- 9 a quad bound for the wait store ignores a full reorder buffer
   FAULT      : 0;
+
+  MAXCOUNT   : (FAULT = 8) ? NROB - 1 : NROB;     -- use-count range
 
 -- ---------------------------------------------------------------- Types -----
 type
@@ -39,11 +42,20 @@ type
     passes : PassCount;
     hit    : array[LineIdx] of boolean;
     slot   : array[LineIdx] of TagIdx;
-    wait   : array[LineIdx] of boolean;
     first  : boolean;
     next   : PassIdx;
     rob    : RobIdx;
     gen    : boolean;
+  end;
+
+  -- The line addresses are kept for the checks only. The RTL keeps the line slots.
+  WaitEntry : record
+    valid  : boolean;
+    wait   : array[LineIdx] of boolean;
+    slot   : array[LineIdx] of TagIdx;
+    two    : boolean;
+    passes : PassCount;
+    line   : array[LineIdx] of Addr;
   end;
 
   PassReg : record
@@ -84,6 +96,7 @@ type
   FillReg : record
     valid : boolean;
     addr  : Addr;
+    slot  : TagIdx;
   end;
 
   System : record
@@ -94,16 +107,19 @@ type
     bank       : array[TagIdx] of Addr;
     last_alloc : array[TagIdx] of boolean;
     candidate  : array[TagIdx] of boolean;
-    mq         : array[0..MISSDEPTH-1] of Quad;
-    mqn        : 0..MISSDEPTH;
-    reqq       : array[0..QDEPTH-1] of Addr;
-    reqn       : 0..QDEPTH;
-    foq        : array[0..QDEPTH-1] of TagIdx;
-    fon        : 0..QDEPTH;
+    store      : array[RobIdx] of WaitEntry;
+    pick       : RobIdx;
+    pick_valid : boolean;
+    reqq       : array[0..MISSDEPTH-1] of Addr;
+    reqn       : 0..MISSDEPTH;
+    foq        : array[0..MISSDEPTH-1] of TagIdx;
+    fon        : 0..MISSDEPTH;
+    room_one   : boolean;
+    room_two   : boolean;
 
     -- L2 and fill path
-    l2q        : array[0..L2DEPTH-1] of Addr;
-    l2n        : 0..L2DEPTH;
+    l2q        : array[0..MISSDEPTH-1] of Addr;
+    l2n        : 0..MISSDEPTH;
     beat_held  : boolean;
     fill_next  : FillReg;
     fill_write : FillReg;
@@ -143,9 +159,26 @@ begin
   p.valid := false;
 end;
 
+procedure clear_entry(var w: WaitEntry);
+begin
+  undefine w;
+  w.valid := false;
+end;
+
+procedure clear_fill(var f: FillReg);
+begin
+  undefine f;
+  f.valid := false;
+end;
+
 function named(q: Quad; i: LineIdx): boolean;
 begin
   return i = 0 | q.two;
+end;
+
+function entry_names(w: WaitEntry; i: LineIdx): boolean;
+begin
+  return i = 0 | w.two;
 end;
 
 function lookup(a: Addr; var t: TagIdx): boolean;
@@ -181,6 +214,12 @@ end;
 function rob_next(r: RobIdx): RobIdx;
 begin
   if r = NROB - 1 then return 0; else return r + 1; end;
+end;
+
+-- distance of a slot from the head, in retire order
+function age(r: RobIdx): RobIdx;
+begin
+  if r >= s.head then return r - s.head; else return r + NROB - s.head; end;
 end;
 
 -- ------------------------------------------------------------- Stage A -----
@@ -255,17 +294,12 @@ begin
   return c;
 end;
 
-function replay_index(var r: 0..MISSDEPTH-1): boolean;
+-- registered room flags of the fill-order queue
+function room(lines: 0..2): boolean;
 begin
-  for k: 0..MISSDEPTH-1 do
-    if k < s.mqn then
-      if !s.mq[k].wait[0] & !s.mq[k].wait[1] then
-        r := k;
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  if lines = 0 then return true; end;
+  if lines = 1 | FAULT = 7 then return s.room_one; end;
+  return s.room_two;
 end;
 
 function a_misses(): 0..2;
@@ -273,6 +307,13 @@ var q: Quad;
 begin
   q := corrected(s.aq);
   return misses(q);
+end;
+
+function a_usable(): 0..NTAG;
+var q: Quad;
+begin
+  q := corrected(s.aq);
+  return usable_count(q);
 end;
 
 function a_names(x: TagIdx): boolean;
@@ -289,14 +330,15 @@ begin
 end;
 
 function a_completes(): boolean;
-var q: Quad; r: 0..MISSDEPTH-1;
+var q: Quad;
 begin
   q := corrected(s.aq);
-  if !q.valid | s.rob[s.tail].busy then return false; end;
+  if !q.valid then return false; end;
   if all_present(q) then
-    return p_takes() & !replay_index(r);
+    return !s.rob[s.tail].busy & p_takes() & !s.pick_valid;
   end;
-  return s.mqn < MISSDEPTH & usable_count(q) >= misses(q);
+  if s.rob[s.tail].busy & FAULT != 9 then return false; end;
+  return room(misses(q)) & usable_count(q) >= misses(q);
 end;
 
 function l_accepts(): boolean;
@@ -304,18 +346,25 @@ begin
   return s.issued < QUADS & (!s.lq.valid | !s.aq.valid | a_completes());
 end;
 
+-- ready as read from the registers at the start of the cycle
+function entry_ready(r: RobIdx): boolean;
+begin
+  return s.store[r].valid & !s.store[r].wait[0] & !s.store[r].wait[1];
+end;
+
 -- ---------------------------------------------------------------- Cycle -----
 procedure cycle(req: Quad; miss_ready: boolean; beat: boolean; tex_ready: boolean);
 var
   n        : System;
   q        : Quad;
+  w        : WaitEntry;
   p        : PassReg;
   e        : OutEntry;
   event    : boolean;
   evslot   : TagIdx;
-  replay   : boolean;
-  ridx     : 0..MISSDEPTH-1;
   take     : boolean;
+  taken    : boolean;
+  r        : RobIdx;
   complete : boolean;
   alloc    : array[TagIdx] of boolean;
   t        : TagIdx;
@@ -323,7 +372,6 @@ var
   merge    : boolean;
   found    : boolean;
   pushes   : 0..2;
-  k        : 0..MISSDEPTH;
 begin
   n := s;
   for x: TagIdx do alloc[x] := false; end;
@@ -333,34 +381,32 @@ begin
   event := s.fill_write.valid;
   undefine evslot;
   if event then
-    assert s.fon > 0 "pair write with an empty fill-order queue";
-    evslot := s.foq[0];
+    evslot := s.fill_write.slot;
     assert s.tag[evslot].filling & s.tag[evslot].addr = s.fill_write.addr
       "fill lands in a line that did not request it";
     n.tag[evslot].present := true;
     n.tag[evslot].filling := false;
     n.bank[evslot] := s.fill_write.addr;
-    for i: 0..QDEPTH-2 do
-      if i + 1 < s.fon then n.foq[i] := s.foq[i + 1]; else undefine n.foq[i]; end;
-    end;
-    undefine n.foq[QDEPTH - 1];
-    n.fon := s.fon - 1;
   end;
 
-  -- beat pairing
+  -- beat pairing, the line no longer owed at its last beat
   n.fill_write := s.fill_next;
-  undefine n.fill_next;
-  n.fill_next.valid := false;
+  clear_fill(n.fill_next);
   if beat then
     if s.beat_held then
+      assert s.fon > 0 "last beat with an empty fill-order queue";
       n.fill_next.valid := true;
       n.fill_next.addr := s.l2q[0];
+      n.fill_next.slot := s.foq[0];
       n.beat_held := false;
-      for i: 0..L2DEPTH-2 do
+      for i: 0..MISSDEPTH-2 do
         if i + 1 < s.l2n then n.l2q[i] := s.l2q[i + 1]; else undefine n.l2q[i]; end;
+        if i + 1 < s.fon then n.foq[i] := s.foq[i + 1]; else undefine n.foq[i]; end;
       end;
-      undefine n.l2q[L2DEPTH - 1];
+      undefine n.l2q[MISSDEPTH - 1];
+      undefine n.foq[MISSDEPTH - 1];
       n.l2n := s.l2n - 1;
+      n.fon := s.fon - 1;
     else
       n.beat_held := true;
     end;
@@ -368,13 +414,13 @@ begin
 
   -- miss port
   if miss_ready then
-    assert n.l2n < L2DEPTH "L2 owes more lines than the fill-order queue holds";
+    assert n.l2n < MISSDEPTH "L2 owes more lines than the fill-order queue holds";
     n.l2q[n.l2n] := s.reqq[0];
     n.l2n := n.l2n + 1;
-    for i: 0..QDEPTH-2 do
+    for i: 0..MISSDEPTH-2 do
       if i + 1 < s.reqn then n.reqq[i] := s.reqq[i + 1]; else undefine n.reqq[i]; end;
     end;
-    undefine n.reqq[QDEPTH - 1];
+    undefine n.reqq[MISSDEPTH - 1];
     n.reqn := s.reqn - 1;
   end;
 
@@ -509,38 +555,59 @@ begin
       n.pq.next := s.pq.next + 1;
     end;
   end;
-  replay := replay_index(ridx);
   if take then
     clear_quad(n.pq);
   end;
 
-  -- miss queue: event, replay pop
-  for i: 0..MISSDEPTH-1 do
-    if i < s.mqn & event then
-      for j: LineIdx do
-        if named(s.mq[i], j) & s.mq[i].slot[j] = evslot then
-          n.mq[i].wait[j] := false;
+  -- wait store: line complete
+  if event then
+    for x: RobIdx do
+      if s.store[x].valid then
+        for j: LineIdx do
+          if entry_names(s.store[x], j) & s.store[x].slot[j] = evslot then
+            n.store[x].wait[j] := false;
+          end;
         end;
       end;
     end;
   end;
-  if take & replay then
-    q := s.mq[ridx];
+
+  -- replay taken by P
+  taken := take & s.pick_valid;
+  if taken then
+    r := s.pick;
+    w := s.store[r];
+    assert w.valid "replay of an entry that has left";
     for j: LineIdx do
-      if named(q, j) then
-        assert s.tag[q.slot[j]].present "replay of a quad whose line is not present";
+      if entry_names(w, j) then
+        assert s.tag[w.slot[j]].present "replay of a quad whose line is not present";
       end;
     end;
+    undefine q;
+    q.valid := true;
+    q.line := w.line;
+    q.two := w.two;
+    q.passes := w.passes;
+    q.slot := w.slot;
+    q.next := 0;
+    q.rob := r;
+    q.gen := s.rob[r].gen;
     n.pq := q;
-    n.pq.next := 0;
-    undefine n.pq.wait;
-    for i: 0..MISSDEPTH-2 do
-      if i >= ridx then
-        if i + 1 < s.mqn then n.mq[i] := n.mq[i + 1]; else clear_quad(n.mq[i]); end;
+    clear_entry(n.store[r]);
+  end;
+
+  -- replay pick for the next cycle, from the head slot round
+  if !s.pick_valid | taken then
+    n.pick_valid := false;
+    undefine n.pick;
+    r := s.head;
+    for i: RobIdx do
+      if !n.pick_valid & entry_ready(r) & (FAULT = 6 | !taken | r != s.pick) then
+        n.pick := r;
+        n.pick_valid := true;
       end;
+      r := rob_next(r);
     end;
-    clear_quad(n.mq[MISSDEPTH - 1]);
-    n.mqn := s.mqn - 1;
   end;
 
   -- A: lookup correction, line state, victims, slot
@@ -560,6 +627,10 @@ begin
 
     complete := a_completes();
     if complete then
+      if !all_present(q) then
+        assert !s.store[s.tail].valid "entry pushed while valid";
+      end;
+
       for t2: TagIdx do
         t := t2;
         if usable(q, t) then
@@ -589,7 +660,8 @@ begin
       for i: LineIdx do
         if named(q, i) & !q.hit[i] then
           n.tag[q.slot[i]].addr := q.line[i];
-          assert n.reqn < QDEPTH & n.fon < QDEPTH "request or fill-order queue overflow";
+          assert n.fon < MISSDEPTH "lines owed exceed the depth";
+          assert n.reqn < MISSDEPTH "request queue overflow";
           n.reqq[n.reqn] := q.line[i];
           n.reqn := n.reqn + 1;
           n.foq[n.fon] := q.slot[i];
@@ -615,33 +687,31 @@ begin
       n.tail := rob_next(s.tail);
       if s.tail = NROB - 1 then n.tail_wrap := !s.tail_wrap; end;
 
-      q.first := false;
-      if all_present(q) & q.hit[0] & (!q.two | q.hit[1]) then
-        assert take & !replay "hit sent to a busy P";
+      if all_present(q) then
+        assert take & !s.pick_valid "hit sent to a busy P";
         n.pq := q;
         n.pq.next := 0;
         undefine n.pq.hit;
-        undefine n.pq.wait;
         undefine n.pq.first;
       else
-        -- the line completing in this cycle is already applied to the new entry
+        -- The line completing in this cycle is already applied to the new entry.
+        undefine w;
+        w.valid := true;
+        w.two := q.two;
+        w.passes := q.passes;
         for i: LineIdx do
           if named(q, i) then
-            q.wait[i] := !line_present(q, i) | !q.hit[i];
+            w.slot[i] := q.slot[i];
+            w.line[i] := q.line[i];
+            w.wait[i] := !line_present(q, i) | !q.hit[i];
             if FAULT != 3 & event & q.hit[i] & q.slot[i] = evslot then
-              q.wait[i] := false;
+              w.wait[i] := false;
             end;
           else
-            q.wait[i] := false;
+            w.wait[i] := false;
           end;
         end;
-        undefine q.hit;
-        undefine q.first;
-        undefine q.next;
-        k := n.mqn;
-        assert k < MISSDEPTH "miss queue overflow";
-        n.mq[k] := q;
-        n.mqn := k + 1;
+        n.store[s.tail] := w;
       end;
     else
       if FAULT = 2 then
@@ -677,11 +747,15 @@ begin
     if a_names(x) then n.candidate[x] := false; end;
   end;
 
+  -- room flags from the count after this edge
+  n.room_one := n.fon <= MISSDEPTH - 1;
+  n.room_two := n.fon <= MISSDEPTH - 2;
+
   -- idle fields
-  for r: RobIdx do
-    if !n.rob[r].busy then
-      undefine n.rob[r];
-      n.rob[r].busy := false;
+  for x: RobIdx do
+    if !n.rob[x].busy then
+      undefine n.rob[x];
+      n.rob[x].busy := false;
     end;
   end;
 
@@ -702,21 +776,21 @@ begin
     s.last_alloc[t] := false;
     s.candidate[t] := true;
   end;
-  for i: 0..MISSDEPTH-1 do clear_quad(s.mq[i]); end;
-  s.mqn := 0;
+  for r: RobIdx do clear_entry(s.store[r]); end;
+  s.pick_valid := false;
   s.reqn := 0;
   s.fon := 0;
+  s.room_one := true;
+  s.room_two := true;
   s.l2n := 0;
   s.beat_held := false;
-  s.fill_next.valid := false;
-  s.fill_write.valid := false;
+  clear_fill(s.fill_next);
+  clear_fill(s.fill_write);
   clear_quad(s.pq);
   clear_pass(s.breg);
   clear_pass(s.xreg);
   for r: RobIdx do
     s.rob[r].busy := false;
-    s.rob[r].complete := false;
-    s.rob[r].merged := false;
   end;
   s.head := 0;
   s.tail := 0;
@@ -769,7 +843,9 @@ ruleset miss_ready: boolean; beat: boolean; tex_ready: boolean do
     end;
   end;
 
-  ruleset a: Addr; b: Addr; passes: PassCount do
+  -- Two-line quads take one pass. Second passes are covered by one-line quads,
+  -- and a second pass here would more than triple the state count.
+  ruleset a: Addr; b: Addr do
     rule "cycle with a two-line quad"
       a != b & inputs_ok(miss_ready, beat, tex_ready) & l_accepts()
     ==>
@@ -780,7 +856,7 @@ ruleset miss_ready: boolean; beat: boolean; tex_ready: boolean do
       req.line[0] := a;
       req.line[1] := b;
       req.two := true;
-      req.passes := passes;
+      req.passes := 1;
       s.issued := s.issued + 1;
       cycle(req, miss_ready, beat, tex_ready);
     end;
@@ -790,12 +866,14 @@ end;
 
 function drained(): boolean;
 begin
-  return !s.lq.valid & !s.aq.valid & s.mqn = 0 & !s.pq.valid & !s.breg.valid
-       & !s.xreg.valid & !s.dread_valid & s.on = 0;
+  return !s.lq.valid & !s.aq.valid & !s.pick_valid & !s.pq.valid & !s.breg.valid
+       & !s.xreg.valid & !s.dread_valid & s.on = 0
+       & forall r: RobIdx do !s.store[r].valid end;
 end;
 
 -- A drained run returns to the start, so that deadlock detection flags only the
--- states in which no step changes anything.
+-- states in which no step changes anything. A waiting quad that is never
+-- replayed is such a state.
 rule "next run"
   s.issued = QUADS & drained()
 ==>
@@ -812,14 +890,14 @@ invariant "no two valid tags equal"
 invariant "present and filling exclusive"
   forall x: TagIdx do !(s.tag[x].present & s.tag[x].filling) end;
 
-function holders(x: TagIdx): 0..MAXCOUNT;
-var c: 0..MAXCOUNT;
+function holders(x: TagIdx): 0..2*NROB;
+var c: 0..2*NROB;
 begin
   c := 0;
-  for i: 0..MISSDEPTH-1 do
-    if i < s.mqn then
+  for r: RobIdx do
+    if s.store[r].valid then
       for j: LineIdx do
-        if named(s.mq[i], j) & s.mq[i].slot[j] = x then c := c + 1; end;
+        if entry_names(s.store[r], j) & s.store[r].slot[j] = x then c := c + 1; end;
       end;
     end;
   end;
@@ -839,6 +917,21 @@ end;
 invariant "use count equals the quads that hold the line"
   forall x: TagIdx do s.tag[x].count = holders(x) end;
 
+invariant "wait entry only in a slot that owes all its passes"
+  forall r: RobIdx do
+    s.store[r].valid -> (s.rob[r].busy & !s.rob[r].complete
+                         & forall j: PassIdx do !s.rob[r].written[j] end)
+  end;
+
+invariant "no entry replayed twice"
+  s.pick_valid -> entry_ready(s.pick);
+
+invariant "lines owed match the request queue and L2"
+  s.fon = s.reqn + s.l2n;
+
+invariant "room flags follow the lines owed"
+  s.room_one = (s.fon <= MISSDEPTH - 1) & s.room_two = (s.fon <= MISSDEPTH - 2);
+
 
 cover "victim candidate is the quad's own hit line"
   s.aq.valid & s.aq.first & a_misses() > 0
@@ -850,11 +943,33 @@ cover "L hit on a line allocated one cycle earlier"
 cover "L miss on a line allocated one cycle earlier"
   s.aq.valid & s.aq.first & misses(s.aq) > 0 & a_misses() < misses(s.aq);
 
-cover "quad waits at A on a full miss queue after correction"
-  s.aq.valid & !s.aq.first & s.mqn = MISSDEPTH & misses(s.aq) = 0 & !all_present(s.aq);
+cover "quad held at A for room for its second line"
+  s.aq.valid & !s.rob[s.tail].busy & a_misses() = 2 & s.room_one & !s.room_two;
+
+cover "quad held at A for a victim"
+  s.aq.valid & !s.rob[s.tail].busy & a_misses() > 0 & room(a_misses())
+  & a_usable() < a_misses();
+
+cover "quad on a filling line held at A only by a full reorder buffer"
+  s.aq.valid & !s.aq.first & s.rob[s.tail].busy & a_misses() = 0 & !all_present(s.aq);
 
 cover "line completes as its waiting quad is pushed"
-  s.aq.valid & s.fill_write.valid & s.fon > 0 & a_names(s.foq[0]) & a_completes();
+  s.aq.valid & s.fill_write.valid & a_names(s.fill_write.slot) & a_completes();
+
+cover "every reorder slot waiting"
+  forall r: RobIdx do s.store[r].valid end;
+
+cover "line named by every reorder slot"
+  exists x: TagIdx do s.tag[x].count = NROB end;
+
+cover "lines owed at the depth"
+  s.fon = MISSDEPTH;
+
+cover "held pick younger than a ready entry"
+  s.pick_valid & exists r: RobIdx do entry_ready(r) & age(r) < age(s.pick) end;
+
+cover "replay taken with another entry ready"
+  s.pick_valid & p_takes() & exists r: RobIdx do r != s.pick & entry_ready(r) end;
 
 cover "two-pass head slot whose first pass went only to W"
   s.rob[s.head].busy & s.rob[s.head].passes = 2 & !s.rob[s.head].merged
