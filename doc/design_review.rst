@@ -51,8 +51,8 @@ coverage, and minor ones cost margin or need a rule written down.
      - Serious
      - A writes the corrected slots back into its register and reads present
        and filling afresh in every cycle it waits
-     - Bench run test=directed, case "Two misses on one new line, miss queue
-       one short of full"
+     - Bench run test=directed, case "Two quads on one new line with the
+       miss queue one line short of full"
    * - DR-03
      - Unpaired fill beats keep two banks busy in every cycle of a burst, so a
        four-bank pass waits for the whole burst and fills slow to about 12
@@ -136,10 +136,13 @@ coverage, and minor ones cost margin or need a rule written down.
      - Each queued quad can own two new lines while ``miss_ready`` is low, so
        request and fill-order queues of ``MISS_DEPTH`` overflow
      - Minor
-     - Both queues hold 2 x ``MISS_DEPTH`` with two pushes a cycle, counted in
-       the trial synthesis
-     - Bench run test=directed, case "Two-line misses against a held miss
-       port", and test=fills
+     - Both queues take two pushes a cycle. Since the fix of R2-1 the miss
+       queue is counted in lines owed, and A allocates only when room flags
+       registered from the fill-order queue's count allow one or two more
+       lines
+     - Bench run test=directed, cases "Two-line misses against a held miss
+       port", "room with every line owed", "room for two lines" and "room for
+       one line only", and test=fills
    * - DR-14
      - A slot freed at its read is taken again while its texels wait, and a tag
        read later from the flops is the new quad's
@@ -172,10 +175,17 @@ coverage, and minor ones cost margin or need a rule written down.
        filling line take every miss-queue entry, so the next line is requested
        only when the first returns and fills run at L2 latency
      - Serious
-     - None yet. Open item with its figure. Entries per line, with selects
-       kept in the reserved reorder slot, would remove it
-     - Bench run test=fills, ``fill_cycles_per_line_cold`` = 69.5 cycles a
-       line at an L2 latency of 100, alike at ``MISS_DEPTH`` 8 and 11
+     - Each reorder slot has a wait-store entry for its quad's selects, and
+       replays come from a registered pick that starts at the head slot. The
+       miss queue is counted in lines owed, 16 of them. Use counts widen to
+       eight bits. The cold 1:1 stream needs sixteen read passes and four
+       pair writes of the banks a line, so its bound is twenty cycles a line,
+       and a 2:1 minified stream is held to the fill bus's eight
+     - Bench run test=fills, ``fill_cycles_per_line_cold`` 69.5 before and
+       18.62 after, ``fill_cycles_per_line_minified`` 38.0 before and 8.00
+       after, at an L2 latency of 100; test=directed, cases "all slots
+       waiting", "replay burst", "replays of two lines among hits" and
+       "victims short"
    * - R2-2
      - After a full output queue, a two-pass slot's first pass goes only to
        the reorder buffer, its second is merged, and the merged entry lacks the
@@ -245,14 +255,15 @@ Adamant-TL1 protocol models.
        the stale lookup and would allocate its line twice
      - Serious
      - R1. The corrected lookup is written back into A's register
-     - Bench run test=directed, case "Two misses on one new line, miss queue
-       one short of full"
+     - Bench run test=directed, case "Two quads on one new line with the
+       miss queue one line short of full"
    * - M-4
      - A quad pushed into the miss queue in the cycle its line completes waits
        for ever, and the block stops
      - Serious
-     - R4. The push computes its wait bits with the completion applied
-     - Bench run test=directed, case "Miss-queue push in the cycle its line
+     - R4. The push computes its wait bits with the completion applied, now
+       in the wait store
+     - Bench run test=directed, case "Wait-store push in the cycle its line
        completes"
    * - M-5
      - The merge is decided at each pass, so a two-pass slot whose first pass
@@ -267,6 +278,31 @@ Adamant-TL1 protocol models.
      - Serious
      - R6. No merge opens while a read is in flight
      - Bench run test=directed, case "Head merge against a read in flight"
+   * - M-7
+     - The replay pick does not leave out the entry that P takes, so one
+       waiting quad is replayed twice
+     - Serious
+     - R11. The next pick leaves out the entry taken at that edge
+     - Bench run test=directed, case "replay burst"
+   * - M-8
+     - A quad with two new lines completes A on the flag for one, and more
+       lines are owed than the queues hold
+     - Serious
+     - R12. Two new lines need the flag for two
+     - Bench run test=directed, cases "room for two lines" and "room for one
+       line only"
+   * - M-9
+     - Use counts one short of the reorder slots overflow when every slot
+       names one line
+     - Serious
+     - R13. Use counts reach the number of slots
+     - Bench run test=directed, case "all slots waiting"
+   * - M-10
+     - A waiting quad is pushed with the reorder buffer full, into an entry
+       still in use
+     - Serious
+     - R10. A quad takes a free slot, whose entry is free
+     - Bench run test=directed, case "all slots waiting"
 
 4 Found sound
 =============
@@ -278,4 +314,7 @@ across a line edge, the single-pass latency against the macros' read access,
 the victim supply at a miss-queue depth of 16, freedom from deadlock between
 the miss queue, the reorder buffer, fills and retirement, the south-edge pin
 pitch on M5 and M7, the port budgets, and the compare-and-encode stage at SS.
-The derivations stand in the Adamant-TL1 Specification, section 11.
+The fix of R2-1 changed two of them. Victims can now run short, because
+waiting quads can pin every line, and the specification shows that such a wait
+ends. The outline grew with the wait store. The derivations stand in the
+Adamant-TL1 Specification, section 11.

@@ -69,8 +69,8 @@ that the lines owed cover 128 cycles of L2 round trip (sections 11.6 and
      - 3 quads of 528 bits
      - Flops
    * - Instances
-     - 46,870 and 12 macros
-     - Trial synthesis at depth 11
+     - 77,445 and 12 macros
+     - Synthesis of the frozen RTL
 
 2 Clocks, modes and resets
 ==========================
@@ -575,6 +575,12 @@ line slot matches clears that wait bit. An entry pushed in the same cycle as a
 line-complete event computes its wait bits with that event already applied, so
 it cannot miss it.
 
+The completing quad is first held for one cycle in a push register, so that the
+late completion of A loads one register rather than reaching all 128 entries,
+and it is written into its entry at the next edge. In that cycle the push
+register stands for the entry, both in the pick and at a line-complete event,
+so the delay cannot be seen at the ports.
+
 7.2 Replay
 ----------
 
@@ -583,8 +589,9 @@ flop, and the quad is read from the entry through a 128-to-1 multiplexer behind
 the register, with the pick as its reorder slot. The entry is freed at the edge
 at which P takes it. At every edge at which no pick is held or the held one is
 taken, the register loads the first ready entry in slot order, starting at the
-head slot of the reorder buffer and wrapping round. An entry is ready when it is
-valid, both wait bits are clear and it is not the entry taken at that edge. When
+head slot of the reorder buffer and wrapping round. An entry is ready when, at
+the start of the cycle, it is valid and both its wait bits are clear, and it is
+not the entry taken at that edge. When
 none is ready the pick is cleared. A held pick that P does not take stays, even
 if an older entry becomes ready.
 
@@ -625,8 +632,9 @@ the room flags count every line that either holds.
 7.5 Fill path
 -------------
 
-``fill_ready`` is a flop output set from a count of the lines owed, which rises
-at each miss transfer and falls at each eighth beat taken. It is held low in
+``fill_ready`` is a flop output set from a count of the lines sent and not yet
+received, which rises at each miss transfer and falls at each eighth beat
+taken. It differs from the count of lines owed, which starts at allocation. It is held low in
 ``mbist_mode``. The timing at the port is given in the Adamant-TL1 Interface
 Specification, section 2.5. Each accepted beat is registered and paired as
 section 5.4 gives. L2 returns lines in request order, with the eight beats of a
@@ -671,8 +679,8 @@ the Adamant-TL1 Interface Specification, sections 6 and 7.
 9.1 Scan
 --------
 
-The design uses full scan with sixteen chains. After the floorplan, 11,278
-flops are swapped for their scan twins (netlist of the miss depth of 11). The 14 flops with an asynchronous reset
+The design uses full scan with sixteen chains. After the floorplan, 26,385
+flops are swapped for their scan twins. The 14 flops with an asynchronous reset
 stay out of the chains: the four flops of the two reset synchronizers, and the
 TAP's state register, instruction register, MBIST start flop and ``tdo`` flop.
 The chains are stitched by clock domain and location after the first global
@@ -688,7 +696,7 @@ placement, and no chain mixes clock domains. The table gives the chains.
      - Content
    * - 0 to 13
      - ``clk``
-     - 796 or 797
+     - 1,875 or 1,876
      - Core flops
    * - 14
      - ``reg_clk``
@@ -798,10 +806,8 @@ edge keep their pins on track. It is at least 140.4 um, so that the banks clear
 the reorder row (84 um of bank, 33.6 um of reorder macro, the row's 15.12 um
 above the south edge and 7.56 um of rows between).
 
-The table gives the last floorplan, made from the netlist at ``MISS_DEPTH`` 8.
-The synthesized area at depth 11 is 307 um2 larger, so the outline grows by
-about 2%. The outline is provisional until RTL freeze, when it is fixed from the
-frozen netlist.
+The outline is fixed at RTL freeze from the synthesized netlist of the frozen
+RTL, as the table gives, and stays fixed from then on.
 
 .. list-table::
    :header-rows: 1
@@ -814,17 +820,17 @@ frozen netlist.
    * - Eight reorder macros, 8.36 x 33.6 um each
      - 2,247 um2
    * - Macros
-     - 7,865 um2
-   * - Standard cells, synthesized
-     - 6,705 um2
+     - 7,865.1 um2
+   * - Standard cells, synthesized, 77,445 cells
+     - 13,231.8 um2
    * - Scan twins over plain flops
-     - 768 um2
-   * - Core at 46% utilization, 15,338 / 0.46
-     - 33,344 um2
+     - 1,923.5 um2
+   * - Core at 46% utilization, 23,020.4 / 0.46
+     - 50,044 um2
    * - Core at 1.5:1, on the 2.16 um height step
-     - 223.776 x 149.040 um
+     - 272.592 x 183.600 um, 50,048 um2
    * - Die, with 2.16 um margins
-     - 228.096 x 153.360 um
+     - 276.912 x 187.920 um, 52,037 um2
 
 10.2 Pins
 ---------
@@ -848,19 +854,19 @@ last floorplan.
    * - Request
      - 178
      - 18%
-     - x = 0 to 40 um
+     - x = 0 to 50 um
    * - Texel output, lanes 0 to 15
      - 530
      - 53%
-     - x = 40 to 157 um
+     - x = 50 to 194 um
    * - Miss request
      - 42
      - 4%
-     - x = 157 to 167 um
+     - x = 194 to 205 um
    * - Fill
      - 258
-     - 25%
-     - x = 167 to 224 um
+     - 26%
+     - x = 205 to 275 um
 
 10.3 Regions and macros
 -----------------------
@@ -874,12 +880,12 @@ The regions follow the data flow, as the table gives. W is the core width.
    * - Region
      - Content
    * - South-west, over the request pins
-     - R, tag array, L, A, miss queue and request queue
+     - R, tag array, L, A, wait store and request queue
    * - South centre, over the texel pins
      - Reorder macros in one row, macro m above lanes 2m and 2m+1, in mirrored
        pairs facing a common pin channel, with the crossbar register and the
        output queue between them and the pins
-   * - North-east, x from about 0.58 W to W
+   * - North-east, x from about 0.65 W to W
      - The four banks flush with the north edge, in two mirrored pairs facing a
        channel, with the fill register and beat pairing below them near the fill
        pins
@@ -893,11 +899,11 @@ The regions follow the data flow, as the table gives. W is the core width.
 
 The reorder row stands 15.12 um above the core's south edge, centred on the
 texel lanes. The channel between the two macros of a mirrored pair is what the
-pitch of their four lanes leaves after the two macro widths, 11.7 um at the
-last floorplan, and never less than 8 um. The backs of neighbouring pairs abut.
+pitch of their four lanes leaves after the two macro widths, 17.9 um on the
+frozen outline, and never less than 8 um. The backs of neighbouring pairs abut.
 The banks hang from the north edge with 14.04 um channels, and the east bank's
 back is flush with the east edge, so the bank block is 95 um wide. It is wider
-than the 57 um of fill pins, so it also spans the miss pins and the east end of
+than the 70 um of fill pins, so it also spans the miss pins and the east end of
 the texel pins. Each macro has a keep-out of 1.08 um at its sides and 0.54 um
 above and below. The macro grid's straps keep 1.08 um from each macro's pin
 edge, and M5 is blocked over a strip just inside the pin edge, so that pin vias
@@ -1015,45 +1021,23 @@ The macros also need 50 ps of setup and hold on their inputs (estimate).
 11.9 South-edge pin pitch
 -------------------------
 
-The 1,008 south-edge pins share the core width of 223.8 um, which is 0.222 um a
-pin, or 0.444 um a pin on each of M5 and M7. That is nine M5 tracks at 48 nm or
-about seven M7 tracks at 64 nm for each pin.
+The 1,008 south-edge pins share the core width of 272.6 um, which is 0.270 um a
+pin, or 0.541 um a pin on each of M5 and M7. That is eleven M5 tracks at 48 nm
+or about eight M7 tracks at 64 nm for each pin.
 
-11.10 Miss-queue depth
-----------------------
+11.10 Miss-queue depth and size
+-------------------------------
 
-The miss-queue depth moves the size most, and trial synthesis chose it within
-the accepted range of 4 to 16. The RTL was synthesized at five depths with the
-flow's synthesis settings, each differing only in ``MISS_DEPTH``. The table
-gives the cell counts with the twelve macros.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - ``MISS_DEPTH``
-     - Cells
-     - Area
-   * - 8
-     - 45,643
-     - 14,410.6 um2
-   * - 10
-     - 47,268
-     - 14,680.2 um2
-   * - 11
-     - 46,870
-     - 14,717.2 um2
-   * - 12
-     - 47,622
-     - 14,817.4 um2
-   * - 16
-     - 51,493
-     - 15,289.3 um2
-
-Depth 11 comes nearest the planned 47,000 instances and is used. The count does
-not rise evenly with depth, because a depth that is not a power of two changes
-the index logic of the request and fill-order queues. The sizes that follow
-from the depth are derived in sections 11.1 to 11.3 and 11.6.
+``MISS_DEPTH`` now counts lines owed, and section 11.6 sets it at 16, the top
+of its accepted range. The earlier design counted it in quads, and trial
+synthesis had set it at 11, where the block came to 46,870 cells. Parking the
+waiting quads by reorder slot adds 128 entries of 126 data bits and their
+128-to-1 replay multiplexer, and the frozen RTL synthesizes to 77,445 cells
+and 26,399 flops, against 47,748 cells and 11,292 flops before. The count is
+65% over the estimate of 47,000 instances and within the ceiling of 94,000.
+Nearly all of the growth is the wait store's 16,128 data flops, which the
+requirement to cover the L2 latency with the reorder buffer's 128 slots calls
+for.
 
 12 Power grid
 =============
@@ -1082,8 +1066,8 @@ It is not thinned to close timing. The table gives its layers.
    * - Bumps
      - 50 um pitch, VDD and VSS in a checkerboard, landing on M9
 
-Fifteen bumps stand in three rows of five, eight on VDD and seven on VSS, with
-16 um pads. The last column lies 10 um from the die's east edge, where the banks
+Twenty-four bumps stand in four rows of six, twelve on each rail, with 16 um
+pads. The last column lies 10 um from the die's east edge, where the banks
 draw a third of the power, and the rows are centred. Every pad covers at least
 two M9 straps of its rail, and the analysis takes five source points along each
 strap under a pad. The via stacks from M9 are kept off the south pin band.
@@ -1165,7 +1149,7 @@ the testbench. The measured results stand in the run records.
      - 5 ns
      - Sign-off timing
    * - Cells
-     - at most 94,000 (46,870 at trial synthesis)
+     - at most 94,000 (77,445 at synthesis of the frozen RTL)
      - Sign-off size
    * - SLVT share of instances
      - at most 25%
@@ -1194,16 +1178,24 @@ the testbench. The measured results stand in the run records.
    * - Line and branch coverage over all runs
      - at least 90%
      - Sign-off coverage
+   * - ``fill_cycles_per_line_minified`` (own goal)
+     - at most 8
+     - Testbench, sign-off goals
+   * - ``fill_cycles_per_line_cold`` (own goal)
+     - at most 20
+     - Testbench, sign-off goals
    * - ``MISS_DEPTH``
-     - 11, within 4 to 16
-     - Trial synthesis
+     - 16 lines, within 4 to 16
+     - Section 11.6
 
 14 Model-checked rules
 ======================
 
-The miss, fill, replay and retire rules were checked in two Murphi models
-before their RTL was written, one of the messages between the block and L2 and
-one of the pipeline cycle by cycle. Neither found a counterexample against the
+The miss, fill, replay and retire rules were checked in two Murphi models,
+one of the messages between the block and L2 and one of the pipeline cycle by
+cycle. Rules R1 to R9 were checked before their RTL was written. Rules R10 to
+R13, of the wait store and the miss queue counted in lines, were modelled at the
+same time as their RTL. Neither found a counterexample against the
 rules below, which the design keeps. Each model was also seen to fail with one
 rule removed, and each such trace is a directed test, listed in the Adamant-TL1
 Design Review, section 3. The models, their sizes and what they leave out are
@@ -1227,7 +1219,7 @@ stands.
      - Section 4.4
    * - R3
      - Stall decisions at A use start-of-cycle state, and a line completing
-       while a quad sits at A sends it through the miss queue
+       while a quad sits at A sends it through the wait store
      - Sections 4.2 and 4.5
    * - R4
      - An entry pushed in the cycle of its line's completion has that wait bit
@@ -1251,3 +1243,18 @@ stands.
      - On a core reset both sides of the L2 ports go idle, the stub drops every
        owed line, and the two sides may leave reset in either order
      - Adamant-TL1 Interface Specification, section 8.1
+   * - R10
+     - A waiting quad is written into the entry of the slot that it takes,
+       which is free
+     - Section 7.1
+   * - R11
+     - The pick loads only when none is held or the held one is taken, from
+       entries ready at the start of the cycle, and leaves out the entry taken
+     - Section 7.2
+   * - R12
+     - A quad that allocates two lines needs room for two, and a quad that
+       allocates none needs no room
+     - Sections 4.5 and 7.3
+   * - R13
+     - A use count reaches the number of reorder slots without overflow
+     - Section 11.1
