@@ -20,6 +20,11 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # never expects on the miss port.
 UNNAMED_BASE = 0xF00000
 
+# Sizes of the block that the directed cases use
+REORDER_SLOTS  = 128
+OUTPUT_ENTRIES = 3
+VICTIM_ROUNDS  = 32
+
 
 # -----------------------------------------------------------------------------
 # Stream with control fields
@@ -574,6 +579,42 @@ def case_directed():
     for index, line in enumerate(resident):
         stream.add(split_quad(stream, early if index == 0 else late, line, 4 + index % 9))
     stream.add(line0_only(stream, stream.new_line(), 33))
+
+    # Replays one at a time, picked at or after the head: 128 quads in a row,
+    # each waiting on a new line of its own, so that every reorder slot in
+    # turn holds the only waiter that is ready
+    stream.start_segment()
+    for index in range(REORDER_SLOTS):
+        stream.add(line0_only(stream, stream.new_line(), 3 * index), drain=index == 0)
+
+    # Replays one at a time, picked below the head. After a reset, 124 quads
+    # move the head to slot 124, and with the output held three hits fill the
+    # output queue and leave the head at slot 127. Two-pass quads, each on a
+    # new line of its own, then take slots 127 and 0 to 126.
+    held = stream.new_lines(8)
+    stream.start_segment()
+    first = len(stream.entries)
+    warm(stream, held)
+    texture = Texture(held, 4)
+    while len(stream.entries) - first < REORDER_SLOTS - 1 - OUTPUT_ENTRIES:
+        stream.add(random_bilinear(stream, texture))
+    stream.start_segment()
+    for index in range(OUTPUT_ENTRIES):
+        stream.add(random_bilinear(stream, texture), drain=index == 0)
+    for index in range(REORDER_SLOTS):
+        stream.add(rows_quad(stream, stream.new_line(), stream.unnamed_line(), 2, banks=(index % 4,)))
+
+    # Pseudo-random victims: all 64 lines resident, then a new line X, a new
+    # line Y and X again, each quad alone in the pipeline
+    resident = stream.new_lines(64)
+    stream.start_segment()
+    warm(stream, resident)
+    stream.start_segment()
+    for index in range(VICTIM_ROUNDS):
+        first, second = stream.new_lines(2)
+        stream.add(line0_only(stream, first, 5 * index), drain=True)
+        stream.add(line0_only(stream, second, 7 * index), drain=True)
+        stream.add(line1_only(stream, first, 11 * index), drain=True)
     return stream
 
 

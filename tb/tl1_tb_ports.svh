@@ -233,7 +233,8 @@
   // Knobs of the port models
   // ---------------------------------------------------------------------------
 
-  // Shares are chances in 256 per cycle.
+  // Shares are chances in 256 per cycle. line_gap is the least number of
+  // cycles from a line's last beat to the next line's first.
   int     tex_ready_share;
   longint tex_hold_until;
   int     tex_hold_after_accept;
@@ -243,6 +244,7 @@
   int     latency_max;
   int     scripted_latency [$];
   int     fill_gap_share;
+  int     line_gap;
   int     request_gap_share;
   bit     phase_shuffle;
   bit     offer_idle_quad;
@@ -257,6 +259,7 @@
     latency_max           = 100;
     scripted_latency.delete();
     fill_gap_share        = 0;
+    line_gap              = 0;
     request_gap_share     = 0;
     phase_shuffle         = 1'b0;
     offer_idle_quad       = 1'b0;
@@ -287,6 +290,7 @@
   int          owed_count;
   int          owed_beat;
   longint      line_done_edge [MAX_LINES];
+  longint      last_line_edge;
   int          lines_done;
   int          lines_requested;
 
@@ -363,6 +367,7 @@
     owed_count    = 0;
     owed_beat     = 0;
     lines_done    = 0;
+    last_line_edge = 0;
     lines_requested = 0;
     request_fires = 1'b0;
     texel_fires   = 1'b0;
@@ -484,6 +489,7 @@
       owed_count = owed_count - 1;
       if (lines_done < MAX_LINES)
         line_done_edge[lines_done] = edge_number;
+      last_line_edge = edge_number;
       lines_done = lines_done + 1;
     end
   endfunction
@@ -584,6 +590,7 @@
       fill_valid = 1'b0;
     end else if (!fill_valid) begin
       if (owed_count > 0 && cycle + 1 >= owed_ready[owed_head]
+          && (owed_beat != 0 || cycle + 1 >= last_line_edge + line_gap)
           && !(fill_gap_share > 0 && chance(3, fill_gap_share))) begin
         fill_valid = 1'b1;
         fill_data  = fill_beat(owed_line[owed_head], owed_beat);

@@ -275,6 +275,13 @@
   localparam int SEGMENT_ROOM          = 124;
   localparam int SEGMENT_VICTIM_WARM   = 163;
   localparam int SEGMENT_VICTIMS       = 164;
+  localparam int SEGMENT_AT_HEAD       = 165;
+  localparam int SEGMENT_HEAD_MOVE     = 166;
+  localparam int SEGMENT_BELOW_HEAD    = 167;
+  localparam int SEGMENT_RANDOM_WARM   = 168;
+  localparam int SEGMENT_RANDOM_ROUNDS = 169;
+  localparam int OUTPUT_ENTRIES        = 3;
+  localparam int VICTIM_ROUNDS         = 32;
   localparam int ROB_SLOTS             = 128;
   localparam int BURST_MARGIN          = 20;
   localparam int HOLD_FOREVER          = 1000000;
@@ -440,6 +447,167 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Replays one at a time, on either side of the head
+  // ---------------------------------------------------------------------------
+
+  // A line whose beat 7 is taken at edge e completes at e + 2, and its only
+  // waiter is picked at e + 3 and taken by P at e + 4, the edge at which a
+  // hit enters P. An n-pass waiter at the head then leaves at e + 8 + n, and
+  // each pass held for a fill write adds one edge.
+  localparam int REPLAY_LEAVE_EDGES = 8;
+
+  // 128 quads in a row, each on a new line of its own. Lines complete at
+  // least eight cycles apart, so each waiter is the only ready entry when it
+  // is picked, and the head is at its slot or behind it.
+  task automatic directed_replay_at_head();
+    int     first;
+    int     first_line;
+    int     index;
+    longint done;
+    longint delay;
+    longint bound;
+    longint worst;
+    first      = segment_first[SEGMENT_AT_HEAD];
+    first_line = lines_done;
+    clear_counters();
+    play_drained(SEGMENT_AT_HEAD);
+    if (lines_done - first_line != ROB_SLOTS)
+      fatal_error($sformatf("replays at the head: %0d lines returned for %0d quads on a new line each",
+                            lines_done - first_line, ROB_SLOTS));
+    worst = -1;
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      index = first + k;
+      done  = line_done_edge[first_line + k];
+      delay = retire_edge[index] - done;
+      bound = REPLAY_LEAVE_EDGES + 2 * quad_passes(index);
+      if (accept_edge[index] >= done)
+        report_error($sformatf("replays at the head: quad %0d was taken after its line's beat 7, so it never waited", index));
+      else if (delay > bound)
+        report_error($sformatf("replays at the head: quad %0d left %0d cycles after its line's beat 7, more than %0d",
+                               index, delay, bound));
+      if (delay > worst)
+        worst = delay;
+    end
+    $display("replays at the head: %0d waiters, each alone, the slowest left %0d cycles after its line's beat 7",
+             ROB_SLOTS, worst);
+    reg_expect(REG_LINE_MISSES, 32'(ROB_SLOTS), "replays at the head: LINE_MISSES of a new line each");
+    check_counters("replays at the head");
+  endtask
+
+  // After a reset 124 quads move the head to slot 124. With the output held,
+  // three hits fill the output queue and stop the head at slot 127, and 128
+  // two-pass quads, each on a new line of its own, take slots 127 and 0 to
+  // 126. Lines return 108 cycles apart, so every slot below the head in turn
+  // holds the only ready waiter. Nothing leaves while the output is held, so
+  // STALL_BANK, which counts each waiter's second pass, shows the replays: it
+  // is read once after each line and must count exactly the waiters whose
+  // lines are back. The second pass of a waiter whose beat 7 is taken at
+  // edge e is issued in the cycle that ends at e + 6 and counted at e + 7.
+  localparam int REPLAY_COUNT_EDGES = 8;
+  localparam int REPLAY_LINE_GAP    = 100;
+
+  task automatic directed_replay_below_head();
+    int          first;
+    int          first_line;
+    int          returned;
+    int          settled;
+    int          count;
+    longint      done;
+    longint      from;
+    longint      opened;
+    longint      last;
+    logic [31:0] seen;
+
+    // Head to slot 124, then to 127 behind the held output
+    core_reset_quiet(4);
+    play_drained(SEGMENT_HEAD_MOVE);
+    clear_counters();
+    first      = segment_first[SEGMENT_BELOW_HEAD];
+    count      = segment_end[SEGMENT_BELOW_HEAD] - first;
+    first_line = lines_done;
+    line_gap   = REPLAY_LINE_GAP;
+    tex_hold_until = cycle + HOLD_FOREVER;
+    start_segment(SEGMENT_BELOW_HEAD);
+
+    // One count read after each line
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      while (lines_done - first_line <= k)
+        @(posedge clk);
+      done = line_done_edge[first_line + k];
+      while (cycle < done + REPLAY_COUNT_EDGES)
+        @(posedge clk);
+      from = cycle;
+      reg_read_word(REG_STALL_BANK, seen);
+      returned = lines_done - first_line;
+      settled  = 0;
+      for (int j = 0; j < returned; j++) begin
+        if (line_done_edge[first_line + j] + REPLAY_COUNT_EDGES <= from)
+          settled++;
+      end
+      if ($isunknown(seen) || int'(seen) < settled || int'(seen) > returned)
+        report_error($sformatf("replays below the head: STALL_BANK %0d after line %0d, expected the %0d to %0d waiters whose lines were back",
+                               seen, k, settled, returned));
+      if (settled != k + 1 || returned != k + 1)
+        report_error($sformatf("replays below the head: the count read after line %0d saw lines %0d to %0d back, not that line alone",
+                               k, settled, returned));
+    end
+
+    // Output open: every quad is complete and leaves one a cycle
+    line_gap       = 0;
+    opened         = cycle;
+    tex_hold_until = 0;
+    wait_drained();
+    last = -1;
+    for (int i = first; i < first + count; i++) begin
+      if (retire_edge[i] > last)
+        last = retire_edge[i];
+    end
+    $display("replays below the head: %0d waiters, each alone, and %0d quads left %0d cycles after the output opened",
+             ROB_SLOTS, count, last - opened);
+    if (last - opened > longint'(count + OUTPUT_ENTRIES))
+      report_error($sformatf("replays below the head: %0d quads took %0d cycles to leave once the output opened, more than %0d",
+                             count, last - opened, count + OUTPUT_ENTRIES));
+    reg_expect(REG_STALL_BANK, 32'(ROB_SLOTS), "replays below the head: STALL_BANK of one second pass a waiter");
+    check_counters("replays below the head");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pseudo-random victims
+  // ---------------------------------------------------------------------------
+
+  // With all 64 lines resident, each round misses a new line X, then a new
+  // line Y, then names X again, one quad at a time, so every line is free
+  // when Y is looked up. Y takes the first free line at the LFSR's start
+  // position in the group that the LFSR puts first, which is X's line once
+  // in 64 draws. The bench cannot know the LFSR's phase, but over 32 rounds a
+  // free-running LFSR evicts X more than 8 times with a chance below 1e-8,
+  // and the result is the same in every run of a given design. Victims that
+  // always start at position 0 of group 0 take X's line in every round.
+  task automatic directed_random_victims();
+    int requested;
+    int evicted;
+    core_reset_quiet(4);
+    play_drained(SEGMENT_RANDOM_WARM);
+    reg_write_word(REG_POLICY, 32'h1);
+    clear_counters();
+    latency_min = 20;
+    latency_max = 20;
+    requested   = lines_requested;
+    play_drained(SEGMENT_RANDOM_ROUNDS);
+    latency_min = 100;
+    latency_max = 100;
+    evicted = lines_requested - requested - 2 * VICTIM_ROUNDS;
+    $display("random victims: X evicted by Y in %0d of %0d rounds", evicted, VICTIM_ROUNDS);
+    if (evicted < 0 || evicted > VICTIM_ROUNDS / 4)
+      report_error($sformatf("random victims: X evicted by Y in %0d of %0d rounds, expected at most %0d",
+                             evicted, VICTIM_ROUNDS, VICTIM_ROUNDS / 4));
+    reg_expect(REG_LINE_MISSES, 32'(2 * VICTIM_ROUNDS + evicted), "random victims: LINE_MISSES");
+    reg_expect(REG_LINE_HITS, 32'(VICTIM_ROUNDS - evicted), "random victims: LINE_HITS of X named again");
+    check_counters("random victims");
+    reg_write_word(REG_POLICY, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // directed: review findings and model counterexamples
   // ---------------------------------------------------------------------------
 
@@ -518,6 +686,9 @@
     directed_replay_bursts();
     directed_room();
     directed_victims();
+    directed_replay_at_head();
+    directed_replay_below_head();
+    directed_random_victims();
   endtask
 
   // ---------------------------------------------------------------------------
