@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 rtl=${BENCH_RTL:-rtl}
+flags=${BENCH_FLAGS:-}
 filter=${1:-}
 period="+period_ns=1"
 
@@ -27,10 +28,13 @@ runs=(
 )
 
 # Build
+# The output-queue depth check binds into the RTL, so it stays out of the
+# sign-off bench, which also runs on netlists.
 mkdir -p "$build"
-sources=("$rtl/tl1_pkg.sv" $(ls "$rtl"/*.sv | grep -v "^$rtl/tl1_pkg.sv\$") "$rtl"/models/*.sv tb/models/*.sv tb/tl1_tb.sv)
+sources=("$rtl/tl1_pkg.sv" $(ls "$rtl"/*.sv | grep -v "^$rtl/tl1_pkg.sv\$") "$rtl"/models/*.sv tb/models/*.sv tb/tl1_tb.sv
+         tb/tl1_out_queue_check.sv)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-     -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j 4 -Itb -I"$rtl" \
+     -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j 4 -Itb -I"$rtl" $flags \
      --Mdir "$build/obj" -o tl1_tb --top-module tl1_tb "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
   echo "build failed; see $build/build.log"
