@@ -493,9 +493,10 @@ bit.
 
 Each quad takes the slot at the tail pointer when it completes A, hit or miss,
 and A writes the quad tag into that slot's tag flops. The pipeline stalls at A
-while all 128 slots are in use. Macro m holds texels 2m (bits 31:0) and 2m+1
-(bits 63:32) of every slot, so a pass writes only the macros of the texels it
-carries, under a bit write mask.
+while all 128 slots are in use. A core reset puts the tail and the retire
+pointer at slot 0. Macro m holds texels 2m (bits 31:0) and 2m+1 (bits 63:32)
+of every slot, so a pass writes only the macros of the texels it carries, under
+a bit write mask.
 
 A complete flag per slot is set by the W write of the quad's last pass and
 cleared when the slot is allocated. It is not cleared at retire, because the
@@ -956,6 +957,14 @@ only. A read decided in cycle t reaches the queue at edge t + 2. In the steady
 state at one quad per cycle the decision must therefore count the entry on the
 port, the read decided one cycle earlier and its own read, which is three
 entries. With two entries D could read only every other cycle.
+
+The queue never holds a fourth entry. A read arrives only if at most two
+entries were held or reserved, with the read in flight counted, when it was
+decided. A merge opens only with at most two held and no read in flight, and
+a merge and a read are never decided in the same cycle, because a merge needs
+the head's first pass in the crossbar register and a read needs the head
+complete. Later passes of a merge land in the entry that it reserved. Every
+write therefore lands in one of the three entries.
 
 11.5 Banks and conflict-free quads
 ----------------------------------
