@@ -7,8 +7,8 @@ Adamant-TL1 Integration Notes
 
 Adamant-TL1 is the texture L1 of one texture processor, and the GPU holds forty
 of them, one per compute unit. It is delivered as one hard block, ``tl1``, with
-a core of about 223.8 x 149.0 um at the last floorplan, which stays
-provisional until RTL freeze. Three
+a die of 276.912 x 187.920 um and a core of 272.592 x 183.600 um, fixed at
+RTL freeze. Three
 neighbours abut its south edge in the texture processor's column. The table
 names them and the ports they serve.
 
@@ -41,7 +41,7 @@ Specification, sections 2 and 3.
 --------------
 
 The four wide ports sit on the south edge in one run, at one pitch of W / 1008,
-about 0.222 um, alternating between M5 and M7 from the west end. Within each bus, bit 0
+about 0.270 um, alternating between M5 and M7 from the west end. Within each bus, bit 0
 is the westmost pin. The table gives the order from west to east, which the
 neighbours follow.
 
@@ -182,8 +182,8 @@ The chip's test controller has the duties below.
 
 Supply reaches the block only from bumps on a 50 um pitch, VDD and VSS
 alternating in a checkerboard, landing on M9. M8 and M9 carry power only.
-Fifteen bumps with 16 um pads serve the block, eight on VDD and seven on VSS,
-and their positions are given in the bump map of the hand-off.
+Twenty-four bumps with 16 um pads serve the block, twelve on each rail, and
+their positions are given in the bump map of the hand-off.
 
 The block's static drop limit is 3% per rail at 1.25 times its peak power,
 measured from its bumps down to the cells. Drops in the package and in the

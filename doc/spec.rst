@@ -72,6 +72,17 @@ that the lines owed cover 128 cycles of L2 round trip (sections 11.6 and
      - 77,445 and 12 macros
      - Synthesis of the frozen RTL
 
+1.2 RTL freeze
+--------------
+
+The RTL is frozen at commit 42d8d57, with ``MISS_DEPTH`` at 16 lines. Its
+synthesis gives 77,445 cells of 13,231.8 um2, 1,923.5 um2 more once the flops
+are scan twins, and twelve macros of 7,865.1 um2. At 46% starting utilization
+and 1.5:1 these give a core of 272.592 x 183.600 um (50,048 um2) and a die of
+276.912 x 187.920 um (52,037 um2), as section 10.1 gives, and the outline stays
+fixed from now on. A later change to the RTL needs a reason from a report, a
+review or a failing test, stated in its commit.
+
 2 Clocks, modes and resets
 ==========================
 
