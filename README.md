@@ -33,16 +33,19 @@ Closed:
   cold 1:1 texture fills a line every 18.62 cycles (69.5 before) against the
   banks' bound of 20, and a cold 2:1 minified texture one every 8.00 cycles,
   at an L2 latency of 100 (bench run test=fills);
-- every check of the sign-off command on the final layout, in the functional,
-  scan-shift and BIST modes at SS, TT and FF: the bench and its gate-level runs,
-  coverage, mutants, size, equivalence and the RTL match, structure, crossings,
-  placement, macros, grid, routing, power, IR drop, DRC, LVS, slack, clocks,
-  electrical, constraints, exceptions and the goals;
+- the checks of the sign-off command that have finished on the final layout:
+  the bench and its gate-level runs, coverage, mutants, size, equivalence and
+  the RTL match, structure, crossings, placement, macros, grid, routing, power,
+  IR drop, DRC, LVS, corners, parasitics, slack and electrical in the
+  functional, scan-shift and BIST modes at SS, TT and FF;
 - RTL freeze, coverage in CI, and the whole sign-off run by `make signoff` from
   a clean checkout;
 - the project's own checks of scan shift through all sixteen chains (26,385
   flops), reset from an unknown state, and the Vt mix;
-- the hand-off views, built by `make views` on the final layout.
+- the hand-off views of the final layout that `make views` builds first: GDS,
+  LEF abstract, Liberty at the slow, typical and fast corners (one session a
+  corner), netlist, SPEF, SDC by mode, pin order and bump map. The IR report
+  and the read-back checks wait for the run's report.
 
 Open (the own items in `signoff/pending`):
 - the project's clock-tree check fails: `clk` has 54.9 ps of skew over its
