@@ -15,3 +15,4 @@ r10,final checks,,,,,,,,1bbfe30,r10_own_checks_and_views.rst
 r11,signoff,35.5,0.0,8.4,30,0,16726,61888,1bbfe30,r11_whole_signoff.rst
 r12,synth,-57.3,,,,,21096.9,77445,42d8d57,r12_wait_store.rst
 r12,route,,,,2333,0,25008,,21cc967,r12_wait_store.rst
+r13,signoff,37.5,0.0,7.5,1549,0,24817,94230,d09aba4,r13_clean_signoff.rst

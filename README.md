@@ -22,10 +22,10 @@ the north-east, and the register port and test pins on the west edge.
 
 The block has been taken from the frozen RTL to a routed, filled GDS at full
 size, and `make signoff` from a clean checkout of commit d09aba4 (record r13
-under `runs/`) has passed every check of the sign-off command that has
-finished; at the time of this commit the timing audit of the BIST mode at SS,
-the last of the run, is still running, so the verdict is not yet in. The RTL is
-frozen at 42d8d57 with the outline fixed.
+under `runs/`) ends **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable). The make itself ends with an error,
+because the project's own clock-tree check fails (below). The RTL is frozen at
+42d8d57 with the outline fixed.
 
 Closed:
 - case 1 of the second review (Adamant-TL1 Design Review, row R2-1): waiting
@@ -33,11 +33,11 @@ Closed:
   cold 1:1 texture fills a line every 18.62 cycles (69.5 before) against the
   banks' bound of 20, and a cold 2:1 minified texture one every 8.00 cycles,
   at an L2 latency of 100 (bench run test=fills);
-- the checks of the sign-off command that have finished on the final layout:
-  the bench and its gate-level runs, coverage, mutants, size, equivalence and
-  the RTL match, structure, crossings, placement, macros, grid, routing, power,
-  IR drop, DRC, LVS, corners, parasitics, slack and electrical in the
-  functional, scan-shift and BIST modes at SS, TT and FF;
+- every check of the sign-off command on the final layout, in the functional,
+  scan-shift and BIST modes at SS, TT and FF: the bench and its gate-level runs,
+  coverage, mutants, size, equivalence and the RTL match, structure, crossings,
+  placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
+  parasitics, slack, clocks, electrical, constraints, exceptions and the goals;
 - RTL freeze, coverage in CI, and the whole sign-off run by `make signoff` from
   a clean checkout;
 - the project's own checks of scan shift through all sixteen chains (26,385
@@ -103,10 +103,10 @@ is the whole sign-off run of commit d09aba4 from a clean checkout.
 | Size | about 47,000 instances, at most 94,000 | 77,445 cells synthesized | sign-off size, r13 |
 | SLVT share | at most 25% of instances | 4.84% of the final netlist (94,230 cells) | `make check-vt`, r13 |
 | Starting utilization, outline | 46%, 1.5:1, long side south | 46.00%, core 272.592 x 183.600 um | floorplan of r13 |
-| Static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the simulated power) | 1.55% VDD, 1.89% VSS (1.24% and 1.51% at the simulated power, an estimate) | sign-off power and ir, r13 |
+| Static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the simulated power) | 1.55% VDD, 1.89% VSS (1.24% and 1.51% at the simulated 68.1 mW, an estimate) | sign-off power and ir, r13 |
 | Signal layers, DRC, LVS | M1 to M7, M8 and M9 power, clean | as specified, 0 routing violations, DRC and LVS pass | sign-off routing, drc, lvs, r13 |
-| Coverage | 90% of lines and branches | passed | sign-off coverage, r13 |
-| Mutants | 85% of 30, 70% of 20 in control | passed; one equivalent mutant survives | sign-off mutants, r13 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.76% of branches | sign-off coverage, r13 |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 95%; one equivalent mutant survives | sign-off mutants, r13 |
 | Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r13; `make eqcheck` on the placed netlist |
 
 Macro timing and the macros' share of power rest on the kit's typical-only
