@@ -82,7 +82,17 @@ sign-off command's clock checks, which hold the port registers to their window
 against the mean arrival, passed. The row stands in ``signoff/pending`` as the
 project's own.
 
-4 Not checked
+4 Hand-off views
+================
+
+The steps of ``make views`` ran in the same checkout after the run (view-files,
+view-abstract and view-models while it ran, view-ir and view-checks after it).
+Every view was read back: the LEF abstract at 276.912 x 187.920 um with 1,127
+pins (1,008 south, 117 west), the Liberty model of each corner with all 1,125
+signal ports, the SPEF with every driven net, and the IR report, 1.556% on VDD
+and 1.885% on VSS at 1.25 times peak power.
+
+5 Not checked
 =============
 
 The DRC deck ran on a share of the die's windows, as the command draws them.

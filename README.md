@@ -42,10 +42,11 @@ Closed:
   a clean checkout;
 - the project's own checks of scan shift through all sixteen chains (26,385
   flops), reset from an unknown state, and the Vt mix;
-- the hand-off views of the final layout that `make views` builds first: GDS,
-  LEF abstract, Liberty at the slow, typical and fast corners (one session a
-  corner), netlist, SPEF, SDC by mode, pin order and bump map. The IR report
-  and the read-back checks wait for the run's report.
+- the hand-off views of the final layout, built by the steps of `make views`
+  in the clean checkout after its run: GDS, LEF abstract (276.912 x 187.920 um,
+  1,127 pins), Liberty at the slow, typical and fast corners (one session a
+  corner), netlist, SPEF, SDC by mode, pin order, bump map and the IR report
+  (1.556% VDD, 1.885% VSS at 1.25 times peak), each read back once.
 
 Open (the own items in `signoff/pending`):
 - the project's clock-tree check fails: `clk` has 54.9 ps of skew over its
