@@ -38,8 +38,9 @@ Closed:
   coverage, mutants, size, equivalence and the RTL match, structure, crossings,
   placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
   parasitics, slack, clocks, electrical, constraints, exceptions and the goals;
-- RTL freeze, coverage in CI, and the whole sign-off run by `make signoff` from
-  a clean checkout;
+- RTL freeze, coverage in CI (`make ci` passed through `.ci/run` with an empty
+  HOME on a clean clone of c716ca9 in 34 minutes), and the whole sign-off run
+  by `make signoff` from a clean checkout;
 - the project's own checks of scan shift through all sixteen chains (26,385
   flops), reset from an unknown state, and the Vt mix;
 - the hand-off views of the final layout, built by the steps of `make views`
@@ -48,7 +49,8 @@ Closed:
   corner), netlist, SPEF, SDC by mode, pin order, bump map and the IR report
   (1.556% VDD, 1.885% VSS at 1.25 times peak), each read back once.
 
-Open (the own items in `signoff/pending`):
+Open (the first as the project's own row in `signoff/pending`, the rest as
+weaknesses):
 - the project's clock-tree check fails: `clk` has 54.9 ps of skew over its
   26,255 registers with extracted parasitics, against the tree's own bound of
   40 ps (36.2 ps on the earlier, smaller layout). The tree builder reports
