@@ -114,3 +114,14 @@ max    = 8
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 10
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 46% starting utilization at 1.5:1, long side south,
+# die 276.912 x 187.920 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 52037
+max    = 52038
