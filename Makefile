@@ -163,13 +163,16 @@ STAGE_FILE_cts       := 4_cts
 STAGE_FILE_route     := 5_route
 STAGE_FILE_final     := 6_final
 
-.PHONY: eqcheck
-eqcheck: place
-	TL1_RTL='$(TL1_RTL)' $(EQUIV_RUN) $(BUILD)/tl1_place.v $(BUILD)/eqcheck
+.PHONY: equiv
+equiv: place
+	TL1_RTL='$(TL1_RTL)' $(EQUIV_RUN) $(BUILD)/tl1_place.v $(BUILD)/equiv
 
+# The early sign-off run: its timing sessions, one a mode and corner, run
+# EARLY_JOBS at a time.
+EARLY_JOBS ?= 4
 .PHONY: early
 early: place
-	$(SIGNOFF) run -j 4 signoff/tl1.toml --early $(BUILD)/tl1_place.def
+	$(SIGNOFF) run -j $(EARLY_JOBS) signoff/tl1.toml --early $(BUILD)/tl1_place.def
 
 .PHONY: floorplan-check
 floorplan-check: place
@@ -192,13 +195,110 @@ ir-floorplan: bumps
 bench:
 	$(SIM_RUN) design.json build/sim
 
-.PHONY: ci
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# Pictures of a saved stage for the documents, into build/picture, drawn by
+# OpenROAD's viewer without a screen. The place-and-route tool draws none, and
+# OpenROAD cannot read its databases, so a stage goes over as DEF.
+#   make picture             the floorplan as built: macros and keep-outs,
+#                            placement density, pin groups, regions and groups
+#   make congestion-picture  the router's congestion map after global routing,
+#                            which the place-and-route tool writes out first
+# PICTURE_STAGE names the stage's DEF; CONGESTION_ODB the database after
+# global routing; the titles are the pictures' captions, which should name the
+# run that made the stage; the names those of the files.
+PICTURE_DIR      := build/picture
+PICTURE_STAGE    ?= final
+PICTURE_NAME     ?= layout_$(PICTURE_STAGE)
+PICTURE_TITLE    ?= tl1, $(PICTURE_STAGE) stage
+CONGESTION_ODB   ?= $(RESULTS)/5_1_grt.odb
+CONGESTION_NAME  ?= congestion
+CONGESTION_TITLE ?= tl1, global routing: gcells from 90% of capacity
+PICTURE_RUN      := QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads 4 -exit
+
+# $(call picture,MODE,DEF,NAME,TITLE,MORE SETTINGS)
+define picture
+mkdir -p $(PICTURE_DIR)
+PICTURE_MODE=$(1) PICTURE_DEF=$(2) PICTURE_PNG=$(PICTURE_DIR)/$(3).png PICTURE_TITLE='$(4)' \
+PICTURE_PIN_GROUPS=doc/pin_order.csv $(5) \
+  $(PICTURE_RUN) flow/scripts/layout_picture.tcl > $(PICTURE_DIR)/$(3).log 2>&1 \
+  || { grep '^picture:' $(PICTURE_DIR)/$(3).log; echo "picture: failed, see $(PICTURE_DIR)/$(3).log"; exit 1; }
+grep '^picture:' $(PICTURE_DIR)/$(3).log
+endef
+
+.PHONY: picture congestion-picture
+picture:
+	$(call picture,layout,$(BUILD)/tl1_$(PICTURE_STAGE).def,$(PICTURE_NAME),$(PICTURE_TITLE))
+
+congestion-picture:
+	mkdir -p $(PICTURE_DIR)
+	MAP_ODB=$(CONGESTION_ODB) MAP_DEF=$(PICTURE_DIR)/$(CONGESTION_NAME).def MAP_OUT=$(PICTURE_DIR)/$(CONGESTION_NAME).map \
+	  $(PNR_RUN) -threads 4 flow/scripts/congestion_map.tcl > $(PICTURE_DIR)/$(CONGESTION_NAME).map.log 2>&1 \
+	  || { tail -3 $(PICTURE_DIR)/$(CONGESTION_NAME).map.log; exit 1; }
+	grep '^congestion map:' $(PICTURE_DIR)/$(CONGESTION_NAME).map.log
+	$(call picture,congestion,$(PICTURE_DIR)/$(CONGESTION_NAME).def,$(CONGESTION_NAME),$(CONGESTION_TITLE),PICTURE_MAP=$(PICTURE_DIR)/$(CONGESTION_NAME).map)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# make ci runs every check below in two branches side by side:
+#   function  the sign-off command's lock, design, bench, coverage and mutant
+#             checks, four jobs at a time
+#   layout    the flow through placement and its flow check (four threads);
+#             then the early sign-off run, the longest step, with
+#             CI_EARLY_JOBS jobs: nine single-threaded timing sessions (in two
+#             rounds with six jobs), then three audits, of which the sign-off
+#             command ran two at a time with four jobs and with six;
+#             once the function branch has ended, the equivalence proof (four
+#             threads) and the floorplan and scan check (one) beside it
+# so that no more than ten threads run at once. Each step writes its output
+# to build/ci/STEP.log, which is printed whole when the step ends, with its
+# time; build/ci/times lists the steps. CI fails if any step fails, once
+# every step that started has ended. A make started by a step has no job
+# server, since the flow's own make must run its steps one at a time; the
+# steps after placement pass -o place, so that none of them looks at the
+# stages again while another runs.
+CI_LOGS          := build/ci
+CI_FUNCTION_JOBS := 4
+CI_EARLY_JOBS    := 6
+
+.PHONY: ci ci-function
+ci-function:
+	$(SIGNOFF) run -j $(CI_FUNCTION_JOBS) signoff/tl1.toml --only lock,design,bench,coverage,mutants
+
+# $(call ci_step,NAME,MAKE ARGUMENTS)
+define ci_step
+( start=$$(date +%s); status=0; echo "ci: $(1) started at $$(date +%T)"; \
+  $(MAKE) --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1 || status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  { flock 9; \
+    echo "---- ci: $(1), $$seconds s, exit $$status ----"; \
+    cat $(CI_LOGS)/$(1).log; \
+    printf '%-10s %5d s  exit %d\n' $(1) $$seconds $$status >> $(CI_LOGS)/times; \
+  } 9> $(CI_LOGS)/.print; \
+  exit $$status )
+endef
+
 ci:
-	$(SIGNOFF) run -j 4 signoff/tl1.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory eqcheck
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory floorplan-check
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); status=0; start=$$(date +%s); \
+	$(call ci_step,function,ci-function) & function=$$!; \
+	if $(call ci_step,flow,ci-flow); then \
+	  $(call ci_step,early,-o place early EARLY_JOBS=$(CI_EARLY_JOBS)) & early=$$!; \
+	  wait $$function || status=1; \
+	  $(call ci_step,floorplan,-o place floorplan-check) & floorplan=$$!; \
+	  $(call ci_step,equiv,-o place equiv) || status=1; \
+	  wait $$floorplan || status=1; \
+	  wait $$early || status=1; \
+	else \
+	  status=1; \
+	  wait $$function || true; \
+	fi; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	cat $(CI_LOGS)/times; \
+	exit $$status
 
 .PHONY: signoff
 # The sign-off command, then the project's own checks; a failure of the first
@@ -213,5 +313,6 @@ signoff: final
 .PHONY: help
 help:
 	@echo "Stages:  make synth | floorplan | place | cts | route | final"
-	@echo "Checks:  make ci | ci-flow | eqcheck | early | floorplan-check | bench | model | signoff"
+	@echo "Checks:  make ci | ci-function | ci-flow | equiv | early | floorplan-check | bench | model | signoff"
 	@echo "Hand-off: make views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map, IR) into build/views"
+	@echo "Pictures: make picture | congestion-picture into build/picture"

@@ -110,7 +110,7 @@ is the whole sign-off run of commit d09aba4 from a clean checkout.
 | Signal layers, DRC, LVS | M1 to M7, M8 and M9 power, clean | as specified, 0 routing violations, DRC and LVS pass | sign-off routing, drc, lvs, r13 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.76% of branches | sign-off coverage, r13 |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 95%; one equivalent mutant survives | sign-off mutants, r13 |
-| Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r13; `make eqcheck` on the placed netlist |
+| Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r13; `make equiv` on the placed netlist |
 
 Macro timing and the macros' share of power rest on the kit's typical-only
 macro views, and are estimates. The design is a single flat level, so flat
