@@ -16,7 +16,9 @@ requirement. A second review, also made from the requirements and the plan
 alone, found four more cases. Their rows are R2-1 to R2-4, and each was worked
 through the design and settled in the specification. The counterexamples of
 the protocol models, each found with one rule of the design removed, are listed
-in section 3 with the test that each became.
+in section 3 with the test that each became. The fix of R2-1 changed the
+architecture, and the review that it was given, rows WS-1 to WS-5, is in
+section 5.
 
 2 Findings
 ==========
@@ -137,9 +139,9 @@ coverage, and minor ones cost margin or need a rule written down.
        request and fill-order queues of ``MISS_DEPTH`` overflow
      - Minor
      - Both queues take two pushes a cycle. Since the fix of R2-1 the miss
-       queue is counted in lines owed, and A allocates only when room flags
-       registered from the fill-order queue's count allow one or two more
-       lines
+       queue is counted in lines outstanding, and A allocates only when room
+       flags registered from the fill-order queue's count allow one or two
+       more lines
      - Bench run test=directed, cases "Two-line misses against a held miss
        port", "room with every line owed", "room for two lines" and "room for
        one line only", and test=fills
@@ -177,13 +179,14 @@ coverage, and minor ones cost margin or need a rule written down.
      - Serious
      - Each reorder slot has a wait-store entry for its quad's selects, and
        replays come from a registered pick that starts at the head slot. The
-       miss queue is counted in lines owed, 16 of them. Use counts widen to
-       eight bits. The cold 1:1 stream needs sixteen read passes and four
+       miss queue is counted in lines outstanding, 16 of them. Use counts widen
+       to eight bits. The cold 1:1 stream needs sixteen read passes and four
        pair writes of the banks a line, so its bound is twenty cycles a line,
        and a 2:1 minified stream is held to the fill bus's eight
      - Bench run test=fills, ``fill_cycles_per_line_cold`` 69.5 before and
-       18.62 after, ``fill_cycles_per_line_minified`` 38.0 before and 8.00
-       after, at an L2 latency of 100; test=directed, cases "all slots
+       18.62 after, averaged from the stream's start (see WS-1),
+       ``fill_cycles_per_line_minified`` 38.0 before and 8.00 after, at an
+       L2 latency of 100; test=directed, cases "all slots
        waiting", "replay burst", "replays of two lines among hits" and
        "victims short"
    * - R2-2
@@ -286,7 +289,7 @@ Adamant-TL1 protocol models.
      - Bench run test=directed, case "replay burst"
    * - M-8
      - A quad with two new lines completes A on the flag for one, and more
-       lines are owed than the queues hold
+       lines are outstanding than the queues hold
      - Serious
      - R12. Two new lines need the flag for two
      - Bench run test=directed, cases "room for two lines" and "room for one
@@ -318,3 +321,117 @@ The fix of R2-1 changed two of them. Victims can now run short, because
 waiting quads can pin every line, and the specification shows that such a wait
 ends. The outline grew with the wait store. The derivations stand in the
 Adamant-TL1 Specification, section 11.
+
+5 Review of the wait-store change
+=================================
+
+The fix of R2-1 parks waiting quads by reorder slot and counts the miss queue
+in lines. It changed the architecture and was reviewed in the same way as the
+plan, from the requirements and the specification as built. The ordinary,
+limit and reset cases of the specification's sections 4, 6 and 7 were worked
+through, and none gave wrong texels, a lost or duplicated quad, lost order or
+deadlock. The table gives the two serious and three minor findings, in the form
+of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WS-1
+     - The cold 1:1 figure is averaged from the first line of a twenty-line
+       stream, in which lines complete every sixteen cycles until the 128
+       slots are full. The run reads 18.62 against the banks' bound of twenty,
+       while the steady state is about 20.1 (18.62 over 20 lines and 19.61
+       over 60 leave 804.2 cycles for the last 40 lines), and the own goal's
+       pending row was removed on that figure
+     - Serious
+     - ``fill_cycles_per_line_cold`` and ``fill_cycles_per_line_minified``
+       measured in the steady state, from the cycle at which the reorder
+       buffer is first full, over at least 40 lines. If the cold figure then
+       misses twenty, its pending row returns with the figure, and P's idle
+       cycles on the registered full flag (Adamant-TL1 Specification,
+       section 11.6) are removed at the cause. A bound other than twenty
+       stands only with its derivation written into the specification before
+       the run
+     - Bench run test=fills with the steady-state window.
+       Result: see run record r14
+   * - WS-2
+     - The wait store's 128 entries of 126 bits (16,128 flops) and its
+       128-to-1 replay multiplexer take the block from 47,748 to 77,445 cells
+       against the plan's estimate of about 47,000, double the wire length,
+       raise global-route overflow from 30 to 2,333 tracks, and hold the
+       latest clock arrivals behind the failing clock-skew check. The required
+       fill rate of eight cycles a line was met before and after, and the gain
+       is on the cold 1:1 and 2:1 figures
+     - Serious
+     - None in this release. The 16 lines outstanding are within the accepted
+       range of 4 to 16 and the size was an estimate, so the store stands and
+       the planned size is corrected to the frozen count, within the ceiling
+       of 94,000 that sign-off applies to the synthesized netlist. The
+       specification says that the store sets the size and why the selects
+       are not held in the slot's own reorder row. There each replay would
+       cost a read-port cycle against retire reads, 16 of the banks' 20 cycles
+       a line on a cold 1:1 texture, and 32 cycles a line where the quads
+       also retire through D, as the cold quads of the fill-stream run do. It
+       would save 14,336 select flops and most of the wide multiplexer. That move is the first area and power recovery to study
+       after the release, with its own review (Adamant-TL1 Specification,
+       section 11.10 Wait store and size, with section 1.1 Sizes and section
+       13 Targets)
+     - Synthesis of the frozen RTL, 77,445 cells (run record r12), and the
+       sign-off size check against 94,000 on it (run record r13)
+   * - WS-3
+     - The wait store's cell area with scan, about 7,500 um2, needs about
+       16,000 um2 of core at 46%, nearly twice the west strip that the
+       floorplan gives it together with R, the tag array, A, the register port
+       and the TAP, so it spreads over the reorder row into the congested
+       centre band
+     - Minor
+     - A region for the wait store by data flow, judged at global route. See
+       the floorplan table in the Adamant-TL1 Specification, section 10.3
+     - Global route with the region, overflow before and after
+   * - WS-4
+     - "Owed" counted a line from its allocation in the specification's miss
+       queue, and from its miss transfer at the interface's fill port and in
+       the specification's fill path. With a line allocated but not yet sent
+       (``miss_ready`` low, or within two edges of its allocation) when beat
+       7 of the last sent line is taken, a
+       checker written from the miss-queue rule expects ``fill_ready`` high,
+       and the design lowers it
+     - Minor
+     - Two names with one meaning each, as the RTL counts them. A line is
+       outstanding from its allocation to its eighth beat, which
+       ``MISS_DEPTH`` and the room flags bound, and owed from its miss
+       transfer to its eighth beat, which ``fill_ready`` follows
+       (Adamant-TL1 Specification, sections 1.1 Sizes, 4.1 Line state,
+       4.3 Use counts, 7.3 Miss queue, 7.4 Request and fill-order queues,
+       7.5 Fill path, 7.6 Fill rate, 11.3 Request and fill-order queues,
+       11.6 Fill rate and L2 latency and 11.10 Wait store and size, and
+       Adamant-TL1 Interface Specification, sections 2.4 Miss request port,
+       2.5 Fill port and 5 Where requests meet)
+     - The testbench's check in every run that ``fill_ready`` is high exactly
+       while a line is owed from its miss transfer. Bench run test=directed,
+       cases "Wait-store push in the cycle its line completes", takes beat 7
+       of the last owed line one edge after a new line is allocated
+   * - WS-5
+     - The interface said that under round robin lines are replaced in slot
+       order after 64 allocations, but pinned lines, lines that the quad
+       ahead hit and the quad's own hit line are skipped. After 64
+       allocations from reset, a quad that hits slot 0 and allocates one line
+       puts it in slot 1, or in slot 4 when the quad ahead also hit slot 0.
+       With quads pinning lines for about 120 cycles, a model written from
+       that sentence mispredicts the hit and miss counters
+     - Minor
+     - The skip rule stated from the RTL: four groups of slots by slot modulo
+       4, a pointer for each, candidates that leave out pinned lines and the
+       lines that the quad in lookup hit or took in the cycle before, and a
+       quad's own hit line passed over with its group's pointer left in place
+       (Adamant-TL1 Interface Specification, section 4 Ordering, and
+       Adamant-TL1 Specification, section 4.4 Victim choice)
+     - Bench run test=directed, case "Own hit line as the next victim, from
+       reset", which counts one hit and one miss for the quad on slot 0. No
+       case checks the slot order itself

@@ -246,18 +246,32 @@ the pipeline empty, a quad taken at edge 0 can therefore make its first miss
 transfer at edge 4. At each miss transfer the next queued line, if there is
 one, is offered from that same edge, so requests can leave at one per cycle.
 
+A line is outstanding from the edge at which its quad completes lookup until
+its beat 7 is taken. At most ``MISS_DEPTH`` lines, 16, are outstanding at once
+(``CONFIG`` bits 7:0), and a quad that would allocate more waits at lookup and
+counts in ``STALL_MISSQ``.
+
 2.5 Fill port
 -------------
 
 L2 returns each requested line as eight beats, in the order of the miss
 requests, and never interleaves the beats of two lines. Gaps between beats are
-allowed. L2 drops every line owed when ``rst_n`` is asserted (section 8.1).
+allowed. A line is owed from its miss transfer until its beat 7 is taken. L2
+drops every line owed when ``rst_n`` is asserted (section 8.1).
 
 ``fill_ready`` is a flop output. It rises at the edge of a miss transfer, stays
 high while at least one line is owed, and falls at the edge at which beat 7 of
 the last owed line is taken, unless a miss transfer takes place at that same
 edge. The block therefore takes one beat in every cycle while a line is owed.
 L2 sends no beat while ``fill_ready`` is low.
+
+``fill_ready`` follows the lines owed, not the lines outstanding (section 2.4).
+A line whose quad has completed lookup and whose miss transfer has not yet taken
+place is outstanding but not owed. Its miss transfer comes two edges after its
+quad completes lookup at the earliest, and later while ``miss_ready`` is low.
+When beat 7 of the last owed line is taken while such a line waits,
+``fill_ready`` falls, and it rises again at the edge of that line's miss
+transfer.
 
 A line whose beat 7 is taken at edge e completes at edge e + 2. From that edge
 it counts as present, and every quad that waited for it can be replayed from
@@ -321,12 +335,58 @@ pipeline's timing, while their totals over a finished stream do not.
 A named line is counted exactly once for each quad, either in ``LINE_HITS``
 when it is found in the tag array, present or filling, or in ``LINE_MISSES``
 when it is allocated. The sum of both counters therefore equals the number of
-distinct named lines summed over the quads. Under round robin, no valid line is
-replaced until 64 distinct lines have been allocated since the core reset, and
-lines are then replaced in the order of their line slots. On a stream that
-names at most 64 distinct lines after a reset, a named line is a miss exactly
-when no earlier quad since the reset named it, which fixes both counters. Under
-the pseudo-random policy only the sum is fixed.
+distinct named lines summed over the quads. Under the pseudo-random policy
+only the sum is fixed.
+
+Under round robin the victims follow the rule below, which fixes both counters
+for a given stream and timing. The 64 line slots form four groups, and group g
+holds the slots s with s modulo 4 equal to g. A line is pinned while a quad
+that named it has not made its last bank read, or while the line is filling.
+An invalid line is never pinned.
+
+* Each group keeps a pointer, which a core reset sets to the group's lowest
+  slot. The group order then starts at group 0.
+* In every cycle each group offers one candidate. It is the first slot at or
+  after the pointer, in steps of four and wrapping round, whose line was not
+  pinned in the cycle before and was neither hit nor taken as a victim by the
+  quad in lookup in the cycle before.
+* A quad that allocates takes the candidates in group order, starting with the
+  group after the one that gave the last victim, which is the group of line
+  1's victim when the last quad took two. It passes over a candidate that is
+  one of its own hit lines. Its first new line takes the first candidate that
+  remains and its second new line the next, line 0 before line 1.
+* A group that gives a victim moves its pointer to the slot four above the
+  victim, modulo 64. A group whose candidate is passed over keeps its pointer.
+
+Until 64 distinct lines have been allocated since the core reset, every
+candidate is an invalid line, none is passed over, and new lines take slots 0,
+1, 2 and onward in order, so no valid line is replaced. On a stream that names
+at most 64 distinct lines after a reset, a named line is therefore a miss
+exactly when no earlier quad since the reset named it. After that, lines are
+replaced in slot order with two kinds of skip. A line that is pinned, or that
+the quad ahead hit, when its group gives a victim is stepped over by the
+group's pointer and is not offered again until the pointer comes round. A
+quad's own hit line that is still its group's candidate is passed over for
+that quad only, and the group's pointer stays on it. The table gives the 65th
+line after a reset, when the line in slot 0 is present and not pinned and a
+quad hits it and allocates one new line. Each of the next four quads then
+allocates one new line alone in the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Quad that hits slot 0
+     - New line in
+     - Next four new lines in
+   * - Completes lookup in its first cycle there, and no quad that hit slot 0
+       was in lookup in the cycle before
+     - Slot 1
+     - Slots 2, 3, 0 and 5
+   * - Right behind a quad that also hit slot 0, or held in lookup for one
+       cycle or more before it completes
+     - Slot 4
+     - Slots 1, 2, 3 and 8
 
 5 Where requests meet
 =====================
@@ -361,7 +421,7 @@ outcomes were model-checked, as the Adamant-TL1 protocol models describe.
    * - The next victim is a line that the quad itself hits
      - Never chosen. The hit line keeps its contents, and the new line takes
        another line slot
-   * - A line with texels still owed to a quad
+   * - A line that a quad in flight still has to read
      - Never replaced, whatever the policy
    * - Several selects of a quad name the same texel
      - Read once and delivered in every lane that names it

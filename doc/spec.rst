@@ -27,9 +27,9 @@ floorplan, the power grid and the targets, and derives the main sizes.
 ---------
 
 The sizes below are fixed by the architecture. ``MISS_DEPTH``, the number of
-lines owed to L2 at once, is 16, the top of its accepted range of 4 to 16, so
-that the lines owed cover 128 cycles of L2 round trip (sections 11.6 and
-11.10).
+lines outstanding at once (section 7.3), is 16, the top of its accepted range
+of 4 to 16, so that the lines outstanding cover 128 cycles of L2 round trip
+(sections 11.6 and 11.10).
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ that the lines owed cover 128 cycles of L2 round trip (sections 11.6 and
      - Flops, one entry for each reorder slot
    * - Miss queue
      - 16 lines
-     - Counted in lines owed, ``MISS_DEPTH``
+     - Counted in lines outstanding, ``MISS_DEPTH``
    * - Request queue
      - 16 lines
      - The miss port register and a store of ``MISS_DEPTH`` - 1 lines
@@ -70,7 +70,7 @@ that the lines owed cover 128 cycles of L2 round trip (sections 11.6 and
      - Flops
    * - Instances
      - 77,445 and 12 macros
-     - Synthesis of the frozen RTL
+     - Planned size, from the synthesis of the frozen RTL (section 11.10)
 
 1.2 RTL freeze
 --------------
@@ -331,7 +331,7 @@ the fields below.
      - The line is allocated and its fill is not yet complete
    * - Use count
      - 8
-     - Quads that name the line and still owe a bank read
+     - Quads that name the line and have not made their last bank read
 
 A line compares as a hit when it is valid and its address matches, whether it
 is present or filling. A line is free to be a victim when its use count is zero
@@ -367,9 +367,9 @@ one count and at most one fetch.
 A raises the use count of each distinct named line by one at the edge at which
 the quad completes A, whether the quad goes to P or to the wait store. B lowers
 the count of each of those lines by one at the edge that ends the cycle of the
-quad's last pass. A line with texels still owed is therefore never a victim.
-The eight-bit width is derived in section 11.1, and assertions hold that a count
-never overflows or underflows.
+quad's last pass. A line that a quad still has to read is therefore never a
+victim. The eight-bit width is derived in section 11.1, and assertions hold
+that a count never overflows or underflows.
 
 4.4 Victim choice
 -----------------
@@ -400,7 +400,10 @@ that no two valid tags are equal and that a victim's use count is zero when it
 is written.
 
 Under round robin after a reset, victims are taken in slot order from slot 0,
-so no valid line is replaced until 64 distinct lines have been allocated.
+so no valid line is replaced until 64 distinct lines have been allocated. After
+that the order skips pinned lines (section 11.2), lines that the quad ahead hit
+and the quad's own hit lines, as the Adamant-TL1 Interface Specification,
+section 4, gives.
 
 4.5 Completion of A
 -------------------
@@ -616,12 +619,17 @@ have priority over new hits at P.
 7.3 Miss queue
 --------------
 
-The miss queue is counted in lines. A line is owed from the edge at which A
-allocates it until its eighth beat is taken, and at most ``MISS_DEPTH`` lines,
-16, are owed at once. The count is the fill-order queue's. After every edge two
-flags are registered from the count after that edge: room for one line when it
-is at most 15, and room for two when it is at most 14. A quad that allocates one
-or two lines completes A only when the flag for that number is set.
+The miss queue is counted in lines. A line is outstanding from the edge at
+which A allocates it until its eighth beat is taken, and at most
+``MISS_DEPTH`` lines, 16, are outstanding at once. A line is owed by L2 from
+its miss transfer until its eighth beat is taken. Every owed line is
+outstanding, and a line still in the request queue is outstanding but not
+owed. The room flags follow the lines outstanding, and ``fill_ready`` follows
+the lines owed (section 7.5). The count of lines outstanding is the fill-order
+queue's. After every edge two flags are registered from the count after that
+edge: room for one line when it is at most 15, and room for two when it is at
+most 14. A quad that allocates one or two lines completes A only when the flag
+for that number is set.
 
 7.4 Request and fill-order queues
 ---------------------------------
@@ -634,32 +642,36 @@ store behind it holds ``MISS_DEPTH`` - 1 lines, 15. The port register does not
 load in ``mbist_mode``. ``miss_tag`` carries the quad tag of the quad whose
 lookup allocated the line.
 
-The fill-order queue holds the line slot of every line owed, in the same order,
-and tells each returning line where it is written. It holds ``MISS_DEPTH``
-entries. An entry is freed when the line's eighth beat is taken, and its slot
-then travels with the beats through the pairing. Both queues take two pushes a
-cycle, because one quad can allocate two lines. Neither can overflow, because
-the room flags count every line that either holds.
+The fill-order queue holds the line slot of every line outstanding, in the same
+order, and tells each returning line where it is written. It holds
+``MISS_DEPTH`` entries. An entry is freed when the line's eighth beat is taken,
+and its slot then travels with the beats through the pairing. Both queues take
+two pushes a cycle, because one quad can allocate two lines. Neither can
+overflow, because the room flags count every line that either holds.
 
 7.5 Fill path
 -------------
 
-``fill_ready`` is a flop output set from a count of the lines sent and not yet
-received, which rises at each miss transfer and falls at each eighth beat
-taken. It differs from the count of lines owed, which starts at allocation. It is held low in
-``mbist_mode``. The timing at the port is given in the Adamant-TL1 Interface
-Specification, section 2.5. Each accepted beat is registered and paired as
-section 5.4 gives. L2 returns lines in request order, with the eight beats of a
-line never interleaved with another line's, and may leave gaps between beats.
+``fill_ready`` is a flop output set from the count of lines owed, which rises
+at each miss transfer and falls at each eighth beat taken. It does not follow
+the lines outstanding. The miss transfer of a line allocated at edge e takes
+place at edge e + 2 at the earliest, and later while ``miss_ready`` is low.
+When the eighth beat of the last owed line is taken in that interval,
+``fill_ready`` falls with the line still outstanding, and it rises again at the
+edge of that line's miss transfer. It is held low in ``mbist_mode``. The timing
+at the port is given in the Adamant-TL1 Interface Specification, section 2.5.
+Each accepted beat is registered and paired as section 5.4 gives. L2 returns
+lines in request order, with the eight beats of a line never interleaved with
+another line's, and may leave gaps between beats.
 
 7.6 Fill rate
 -------------
 
 The fill bus delivers one beat per cycle, so a line takes eight cycles at full
-rate. To keep that rate, enough lines must be owed at once to cover the L2
-round trip, and the quads that wait on them must find room. The lines owed are
-derived in section 11.6, and the waiting quads are bounded only by the 128
-reorder slots (section 11.7).
+rate. To keep that rate, enough lines must be outstanding at once to cover the
+L2 round trip, and the quads that wait on them must find room. The lines
+outstanding are derived in section 11.6, and the waiting quads are bounded only
+by the 128 reorder slots (section 11.7).
 
 On a cold texture at 1:1, one 8 x 8 line serves sixteen quads. Before this
 design, every waiting quad held one of eleven miss-queue entries, so the quads
@@ -954,9 +966,9 @@ counts as a miss-queue stall.
 
 A line stays in the request queue until it is sent, and in the fill-order queue
 until its eighth beat is taken, so the fill-order queue holds every line that
-the request queue holds. Its count is the number of lines owed, and the room
-flags keep it at ``MISS_DEPTH``, 16, which both queues are sized for. In the
-request queue the miss port register holds one line, so its store holds 15.
+the request queue holds. Its count is the number of lines outstanding, and the
+room flags keep it at ``MISS_DEPTH``, 16, which both queues are sized for. In
+the request queue the miss port register holds one line, so its store holds 15.
 They take two pushes a cycle because one quad can allocate two lines at A.
 
 11.4 Output queue
@@ -993,14 +1005,15 @@ conflict-free with single-port macros.
 11.6 Fill rate and L2 latency
 -----------------------------
 
-A line is owed from its allocation at A to its eighth beat. The miss port
-register loads it one edge after the allocation, L2 answers the handshake
-after its latency, and the eight beats follow, so a line is owed for about
-108 cycles at an L2 latency of 100 cycles, from the miss handshake to the first
-beat, with no wait in the request queue. To deliver one line per eight cycles,
-14 lines must be owed over that time. ``MISS_DEPTH`` of 16 lines covers 128
-cycles, which leaves 20 cycles for waits in the request queue and for gaps
-between beats. The fill-rate target is measured at an L2 latency of 100 cycles.
+A line is outstanding from its allocation at A to its eighth beat. The miss
+port register loads it one edge after the allocation, L2 answers the handshake
+after its latency, and the eight beats follow, so a line is outstanding for
+about 108 cycles at an L2 latency of 100 cycles, from the miss handshake to the
+first beat, with no wait in the request queue. To deliver one line per eight
+cycles, 14 lines must be outstanding over that time. ``MISS_DEPTH`` of 16 lines
+covers 128 cycles, which leaves 20 cycles for waits in the request queue and
+for gaps between beats. The fill-rate target is measured at an L2 latency of
+100 cycles.
 
 A cold stream also costs the banks time. Each line takes four pair-write cycles,
 in which P issues no pass, and each of its quads takes at least one read pass.
@@ -1009,15 +1022,35 @@ bank cycles a line, and no design with single-port banks fills faster on it.
 Its quads arrive one a cycle, so the request port alone would allow one line
 every sixteen cycles. A cold texture read at 2:1 minification, with four quads
 a line, asks for one line every four cycles, and the fill bus is then the limit
-at eight cycles a line. The testbench measures both, against bounds of twenty
-and eight cycles a line.
+at eight cycles a line. Their bounds are twenty and eight cycles a line.
 
-On the twenty-line stream of the fill-stream run, lines complete every sixteen
-cycles until the reorder buffer is full and every twenty to twenty-two cycles
-after that, which averages 18.62. A trace of the run puts the cycles over
-twenty on the registered full flag of the buffer, which leaves P idle for a
-cycle now and then. A sixty-line copy of the stream, run once outside the
-testbench's cases, averaged 19.61 cycles a line.
+The testbench measures both in the steady state: from the first cycle of the
+segment in which a quad is offered and ``req_ready`` is low, over the lines
+requested after that cycle, at least forty of them. For the cold stream that
+cycle must show at least 128 quads taken and not returned with room in the
+miss queue, so that the back-pressure is the full reorder buffer's. The 2:1
+stream never fills the buffer (about 73 of the 128 slots at most), so its
+window opens when the miss queue is full.
+
+On the cold stream every line in that window completes twenty cycles after the
+one before, except the first lines requested after the buffer fills, which
+take twenty-two. Before the buffer fills the request port asks for a line every
+sixteen cycles, and those lines return sixteen cycles apart, so their pair
+writes leave the banks twelve read cycles in sixteen. Slots then free more
+slowly than in the steady state, and the next requests follow 22, 20, 22 and
+22 cycles apart before the loop settles at twenty. A trace of a 250-line copy
+of the stream shows the banks reading or writing in every cycle from the first
+read to the last, with P never empty and never held by the full flag, so the
+window's excess over twenty is this one-time settling of about six cycles, not
+idle cycles of P. The figure over a window of N lines is therefore about
+20 + 6/N, and it meets twenty only where the window starts after the settling.
+
+The full flag stays registered. Reusing a slot in the cycle of its retire read
+would let a merged quad's last pass, which sets the complete flag on that edge,
+mark the new quad complete (section 6.3), and an assertion of the bench fails
+on it at an L2 latency of 140. Bypassing the flag on retire reads alone, which
+is safe, changed the rate by nothing at an L2 latency of 100 and by at most
+0.004 cycles a line at 150 and 200.
 
 11.7 Reorder-buffer depth
 -------------------------
@@ -1045,19 +1078,106 @@ The 1,008 south-edge pins share the core width of 272.6 um, which is 0.270 um a
 pin, or 0.541 um a pin on each of M5 and M7. That is eleven M5 tracks at 48 nm
 or about eight M7 tracks at 64 nm for each pin.
 
-11.10 Miss-queue depth and size
--------------------------------
+11.10 Wait store and size
+-------------------------
 
-``MISS_DEPTH`` now counts lines owed, and section 11.6 sets it at 16, the top
-of its accepted range. The earlier design counted it in quads, and trial
-synthesis had set it at 11, where the block came to 46,870 cells. Parking the
-waiting quads by reorder slot adds 128 entries of 126 data bits and their
-128-to-1 replay multiplexer, and the frozen RTL synthesizes to 77,445 cells
-and 26,399 flops, against 47,748 cells and 11,292 flops before. The count is
-65% over the estimate of 47,000 instances and within the ceiling of 94,000.
-Nearly all of the growth is the wait store's 16,128 data flops, which the
-requirement to cover the L2 latency with the reorder buffer's 128 slots calls
-for.
+The wait store, not ``MISS_DEPTH``, now sets the size of the block.
+``MISS_DEPTH`` counts lines outstanding, and section 11.6 sets it at 16, the
+top of its accepted range. The earlier design counted it in quads, and trial
+synthesis had set it at 11, where the block came to 46,870 cells. The wait
+store holds 128 entries of 126 bits, which is 16,128 flops, and reads them
+through a 128-to-1 replay multiplexer 126 bits wide. The synthesis of the
+frozen RTL (commit 42d8d57, run record r12) gives 77,445 cells and 26,399
+flops, against 47,748 cells and 11,292 flops before the change and the plan's
+estimate of about 47,000 instances. The planned size is corrected to the frozen
+count of 77,445 cells and 12 macros, which is within the ceiling of 94,000 that
+sign-off applies to the synthesized netlist.
+
+The fields of an entry are given below. The valid and wait bits of each entry
+are plain flops outside these 126 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Field
+     - Bits
+     - Flops in 128 entries
+   * - Sixteen selects
+     - 112
+     - 14,336
+   * - Both line slots
+     - 12
+     - 1,536
+   * - Named-line mask
+     - 2
+     - 256
+   * - Entry
+     - 126
+     - 16,128
+
+The selects are held in flops rather than in the slot's own row of the reorder
+macros, although that row is unused while its quad waits and two of its eight
+64-bit words would hold the 112 select bits. Each ``fakeregfile_128x64`` has
+one read port and one write port, and the eight macros share the read address
+at which D reads the head slot. A replay from the row would read its selects
+through that port one cycle before P, so each replay would cost one read-port
+cycle against retire reads. The waiting slot is never complete, so a D read
+never names it, and the two reads cannot share a cycle. The line slots and the
+named mask would stay in flops, because every entry compares its line slots
+with each completing line.
+
+The table gives the read-port cycles that one line would need, from the
+streams of section 11.6. A quad that is merged at the head (section 6.3) needs
+no retire read, and one that leaves through D needs one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 22 24
+
+   * - Stream
+     - Replay reads a line
+     - Retire reads a line
+     - Read-port cycles a line
+     - Bound
+   * - Cold, 1:1
+     - 16
+     - 0 to 16
+     - 16 to 32
+     - 20, the banks
+   * - Cold, 2:1 minified
+     - 4
+     - 0 to 4
+     - 4 to 8
+     - 8, the fill bus
+
+On a cold 1:1 texture each of a line's sixteen quads waits and is replayed, so
+16 of the line's 20 cycles would go to replay reads, and the rate would hold at
+the banks' bound only while at most four of the sixteen quads leave through D.
+A trace of bench run test=fills on the frozen RTL shows the other end. Once the
+reorder buffer was full, every quad of the cold stream was replayed once and
+left through D, and none was merged, so the read port would need 32 cycles a
+line and would set the cold rate 60% over the bound of 20. In the minified
+stream of the same trace every quad was merged, so 4 of the fill bus's 8
+cycles a line would go to replay reads. A hit stream that retires through D at
+one quad per cycle would lose one output cycle for each replay. The push would
+also need the write port, which W takes for every pass, and a replay would
+reach P one cycle later, which the wait of about 120 cycles (section 11.7)
+hides.
+
+Moving the selects would remove the 14,336 select flops and narrow the replay
+multiplexer from 126 bits to 14. Besides its flops, the change to the wait
+store added 14,590 cells net (29,697 more cells, of which 15,107 are flops),
+most of them in that multiplexer. The saving is therefore about 14,000 flops
+and the larger part of those 14,590 cells, an estimate that no synthesis of
+the alternative has checked.
+
+The store stands for this release. The 16 lines outstanding are within the
+accepted range, the required fill rate of eight cycles a line is met, and the
+size was an estimate, which the frozen count now replaces within the ceiling.
+Moving the selects into the reorder rows is the first area and power recovery
+to study after the release, with its own review, because it changes the replay
+path and shares the read port with retire.
 
 12 Power grid
 =============
@@ -1169,7 +1289,7 @@ the testbench. The measured results stand in the run records.
      - 5 ns
      - Sign-off timing
    * - Cells
-     - at most 94,000 (77,445 at synthesis of the frozen RTL)
+     - 77,445 planned, from the synthesis of the frozen RTL, at most 94,000
      - Sign-off size
    * - SLVT share of instances
      - at most 25%

@@ -263,9 +263,10 @@ def case_fills():
         y0 = stream.random.randrange(6)
         stream.add(bilinear(stream, texture, x0, y0))
 
-    # Cold 1:1 texture, tile by tile
+    # Cold 1:1 texture, tile by tile. The reorder buffer first fills after
+    # about ten lines, and the testbench measures the lines after that.
     stream.start_segment()
-    tiles = 20
+    tiles = 64
     texture = Texture(stream.new_lines(tiles), tiles)
     first = True
     for tile in range(tiles):
@@ -277,9 +278,9 @@ def case_fills():
                 first = False
 
     # Cold texture at 2:1, four quads a line: new lines come faster than the
-    # fill bus returns them
+    # fill bus returns them, and the miss queue fills after 16 lines
     stream.start_segment()
-    tiles = 32
+    tiles = 64
     texture = Texture(stream.new_lines(tiles), tiles)
     for tile in range(tiles):
         for y0 in (0, 4):
