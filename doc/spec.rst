@@ -732,8 +732,9 @@ placement, and no chain mixes clock domains. The table gives the chains.
      - The TAP's 51 shift-register flops, which carry no reset, and the two
        flops of the done synchronizer
 
-Within each core chain the flops behind one clock gate lie together, in a
-serpentine of their own, and the gates follow one another by location. Links
+Within each core chain the flops behind one clock gate or one of its copies
+(section 10.4) lie together, in a serpentine of their own, and the gates
+follow one another by location. Links
 between flops of different gates, whose clock arrivals differ by about 30 ps,
 would otherwise each need hold buffers. The core chains are balanced to within
 one flop. A synchronizer's second stage follows its first in the chain.
@@ -748,7 +749,8 @@ chain of odd length ends in an inverter before its ``scan_out``. Each
 Clock gates sit behind the project's wrapper on an ASAP7 integrated clock-gate
 cell, with the test enable on ``scan_en``. There is one for each tag line, each
 wait-store entry, each group of eight quad-tag slots and each wide pipeline data
-register. Every enable includes its domain's reset.
+register. Every enable includes its domain's reset. Where a gate's registers
+spread, the layout adds copies of the gate (section 10.4).
 
 9.3 Memory BIST
 ---------------
@@ -904,7 +906,9 @@ The regions follow the data flow, as the table gives. W is the core width.
    * - Region
      - Content
    * - South-west, over the request pins
-     - R, tag array, L, A, wait store and request queue
+     - R, tag array, L, A and request queue
+   * - Centre north, between the tag array and P
+     - Wait store and its replay multiplexer, by data flow, without a fence
    * - South centre, over the texel pins
      - Reorder macros in one row, macro m above lanes 2m and 2m+1, in mirrored
        pairs facing a common pin channel, with the crossbar register and the
@@ -937,6 +941,52 @@ The macros block M1 to M4 only, so crossbar and fill wires cross them on M5 to
 M7. Macro pins lie on one vertical edge, so pairs are mirrored to face a
 channel, and no macro is rotated. The floorplan, pin order, macro placement,
 power grid and bump map are written as scripts that find objects by query.
+
+Over a macro horizontal wires have M6 alone, since M5 and M7 run vertically.
+Logic that global placement put in the channels between mirrored pairs drew
+wide buses across the macros on that one layer: the crossbar's inputs across
+the reorder row, and the banks' data out of the bank channels. During global
+placement each of the six channels is therefore held to 35% density, so that
+such logic stands outside the macro rows, and the blockages go again before
+legalization, which would count the channels' tap cells against them. The
+crossbar register's write data for reorder macro m, which stood partly beside
+the macro's back with its wires crossing the macro to the pins, keeps to a
+region in the channel that macro m's pins face. The placer swells cells where
+its routes would fill more than 85% of the tracks, and counts one site of room
+on each side of every cell during global placement only.
+
+The wait store has no fence. Its entries' bits lie with their bit's read
+multiplexer, so the store fills the centre-north band between A and P, about
+110 um wide. A fence for its registers west of the bank block was tried: the
+multiplexer's logic, which has no module name after flat synthesis, could not
+follow the registers into it, and placement wire length nearly doubled (run
+record r15). Each entry's registers spread across the store, and the entries'
+clock gates are copied for it (section 10.4).
+
+10.4 Clock tree
+---------------
+
+The tree of ``clk`` is built after placement with a bound of 40 ps on all skew
+at the registers, so that the port registers stay within their share of the
+ports' budgets around the mean arrival. Macros hang on the register tree.
+
+A clock gate whose registers spread wider than 26 um, four placement bands in
+x plus y, is copied after the first global placement: one copy for each tile
+of 26 um square that holds some of its registers, a tile with more than 32 of
+them cut into runs of at most 32 along its longer side, and each copy placed
+at the centre of its registers. A copy has the gate's cell and the gate's
+clock, enable and test enable, so it gates alike. Most of the 237 gates so
+copied are the 128 wait-store entries, whose 126 registers each lay across the
+store; the crossbar register's gate is another, since its write data stands in
+the four reorder channels. Without copies an entry's gate drove a subtree over
+about 125 x 90 um, the wait store's registers were the latest of the clock
+(393 ps against 338 ps for the earliest), and the skew on the extracted layout
+was 54.9 ps. The copies halve the tree's wire and bring the skew within the
+bound (run record r15). The scan chains keep the registers of one gate or copy
+together (section 9.1), so the chains no longer cross the store once for each
+entry. The equivalence step checks each copy against its gate, following
+clock, enable and test enable back through buffers, and merges it into the
+gate before the proof.
 
 11 Sizes and margins
 ====================

@@ -89,8 +89,23 @@ export MAX_ROUTING_LAYER = M7
 # -----------------------------------------------------------------------------
 
 # The pins are fixed at the floorplan, so the first global placement is the
-# timing-driven one, and the chains are stitched after it.
-export POST_GLOBAL_PLACE_TCL = $(TL1_ROOT)/flow/scripts/scan_stitch.tcl
+# timing-driven one. Before it the macro channels are held to a low density
+# (flow/scripts/channels.tcl); after it clock gates whose registers spread
+# get local copies (flow/scripts/gate_clones.tcl), and the chains are
+# stitched.
+export PRE_GLOBAL_PLACE_TCL  = $(TL1_ROOT)/flow/hooks/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TL1_ROOT)/flow/hooks/post_global_place.tcl
+
+# The placer swells cells where its routes would fill more than this share
+# of the tracks. At the default of 1.0 global routing was left with a few
+# gcells one track over, all in the densest band; 0.85 leaves it margin, as
+# the placer's own default under a sign-off aim (0.9) does.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+
+# One site of room on each side of every cell during global placement only:
+# the last overflowing gcells lay in the densest band, where pins crowd the
+# tracks; legalization packs the cells again without it.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
 # -----------------------------------------------------------------------------
 # Clock tree

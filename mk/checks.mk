@@ -67,4 +67,8 @@ checks-bad:
 	grep 'vt: FAIL' $(CHECKS_BUILD)/vt_bad.log
 	! $(call clock_tree,1,$(CHECKS_BUILD)/clocks/clocks_bad.log) > /dev/null
 	grep 'FAIL, skew' $(CHECKS_BUILD)/clocks/clocks_bad.log
+	! $(EQUIV_RUN) --copies-only tests/cases/gate_copy_bad.v > $(CHECKS_BUILD)/gate_copy_bad.log 2>&1
+	grep 'has ENA from en_b' $(CHECKS_BUILD)/gate_copy_bad.log
+	! $(PYTHON) flow/scripts/timing_triage.py --hold tests/cases/timing_triage_bad.rpt > $(CHECKS_BUILD)/triage_bad.log 2>&1
+	grep 'timing_triage: FAIL: tests/cases/timing_triage_bad.rpt:23:' $(CHECKS_BUILD)/triage_bad.log
 	@echo "checks-bad: every check failed on its bad input"
