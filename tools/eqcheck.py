@@ -9,6 +9,16 @@ functional mode: scan_en is held low and the scan outputs, which the RTL ties
 low, are taken off both designs. eqcheck refuses paths through links and
 inputs in its own folder, so it runs in the real path of WORK_DIR with its
 inputs in WORK_DIR/in.
+
+The placement copies a clock gate whose registers spread, one copy for each
+tile of them (flow/scripts/gate_clones.tcl), and names each copy after its
+gate with _copyN. eqcheck finds no relation between the registers behind such
+copies within its budget, so before the proof each copy is checked against
+its gate: the same cell, and the same clock, enable and test enable, each
+followed back through buffers to the net that drives them. A copy that fails
+stops the run. The copies then pass and the copies' registers are clocked
+from the gate itself, which behaves alike, since a gate and its copy see the
+same inputs. --copies-only runs that check alone on a netlist.
 """
 
 import argparse
@@ -54,6 +64,72 @@ def drop_output(text, port):
     return text
 
 
+STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)")
+COPY = re.compile(r"^(.*)_copy([0-9]+)$")
+
+
+def merge_gate_copies(text):
+    """Check each clock-gate copy against its gate and merge it into the gate.
+
+    Returns the netlist without the copies, and the number of copies."""
+    module = re.search(r"(module\s+tl1\b.*?;)(.*?)(\bendmodule)", text, re.S)
+    if not module:
+        sys.exit("eqcheck.py: no module tl1 in the netlist")
+    statements = module.group(2).split(";")
+    cells = {}
+    buffers = {}
+    for index, statement in enumerate(statements):
+        match = STATEMENT.match(statement)
+        if not match or match.group(1) in ("wire", "input", "output", "inout", "assign"):
+            continue
+        pins = dict(CONNECTION.findall(match.group(3)))
+        name = match.group(2).lstrip("\\")
+        cells[name] = (match.group(1), pins, index)
+        if match.group(1).startswith("BUF") and "A" in pins and "Y" in pins:
+            buffers[pins["Y"]] = pins["A"]
+
+    def root(net):
+        seen = set()
+        while net in buffers and net not in seen:
+            seen.add(net)
+            net = buffers[net]
+        return net
+
+    renamed = {}
+    dropped = set()
+    for name, (cell, pins, index) in cells.items():
+        match = COPY.match(name)
+        if not cell.startswith("ICG") or not match:
+            continue
+        gate = cells.get(match.group(1))
+        if gate is None:
+            sys.exit(f"eqcheck.py: clock-gate copy {name} has no gate {match.group(1)}")
+        if gate[0] != cell:
+            sys.exit(f"eqcheck.py: clock-gate copy {name} is a {cell}, its gate a {gate[0]}")
+        for pin in ("CLK", "ENA", "SE"):
+            if root(pins.get(pin, "")) != root(gate[1].get(pin, "")):
+                sys.exit(f"eqcheck.py: clock-gate copy {name} has {pin} from {root(pins.get(pin, ''))}, "
+                         f"its gate from {root(gate[1].get(pin, ''))}")
+        renamed[pins["GCLK"]] = gate[1]["GCLK"]
+        dropped.add(index)
+
+    def rename(connection):
+        net = connection.group(2)
+        return f".{connection.group(1)}({renamed.get(net, net)}{' ' if renamed.get(net, net).startswith(chr(92)) else ''})"
+
+    kept = []
+    for index, statement in enumerate(statements):
+        if index in dropped:
+            continue
+        declared = re.match(r"^\s*wire\s+(\\\S+|[A-Za-z_][\w$]*)\s*$", statement)
+        if declared and declared.group(1) in renamed:
+            continue
+        kept.append(CONNECTION.sub(rename, statement) if renamed else statement)
+    body = ";".join(kept)
+    return text[:module.start(2)] + body + text[module.end(2):], len(dropped)
+
+
 def findings_kinds(path):
     kinds = set()
     if os.path.exists(path):
@@ -93,7 +169,9 @@ def write_job(path, libraries, hints, dont_care, threads, wall):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="netlist of the flow")
-    parser.add_argument("work", help="working folder")
+    parser.add_argument("work", nargs="?", help="working folder")
+    parser.add_argument("--copies-only", action="store_true",
+                        help="only check the clock-gate copies against their gates")
     parser.add_argument("--stages", default="build/flow/synth/stages",
                         help="stages of the synthesis run, as hints")
     parser.add_argument("--threads", type=int, default=4)
@@ -102,6 +180,13 @@ def main():
                         default=["build/flow/macros/fakeram_256x128.lib",
                                  "build/flow/macros/fakeregfile_128x64.lib"])
     args = parser.parse_args()
+
+    if args.copies_only:
+        _, copies = merge_gate_copies(open(args.netlist).read())
+        print(f"eqcheck.py: {copies} clock-gate copies match their gates")
+        return
+    if not args.work:
+        sys.exit("eqcheck.py: no working folder")
 
     rtl = os.environ.get("TL1_RTL", "").split()
     if not rtl:
@@ -125,7 +210,9 @@ def main():
 
     # Netlist without the scan outputs
     with open(args.netlist) as source:
-        netlist = drop_output(source.read(), SCAN_OUTPUT)
+        netlist, copies = merge_gate_copies(source.read())
+    print(f"eqcheck.py: {copies} clock-gate copies match their gates and are merged into them for the proof")
+    netlist = drop_output(netlist, SCAN_OUTPUT)
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(netlist)
 
