@@ -157,6 +157,20 @@ figures:
 	STAGE_ODB=$(RESULTS)/$(STAGE_FILE_$(STAGE)).odb STAGE_SDC=$(RESULTS)/$(STAGE_FILE_$(STAGE)).sdc \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/figures.tcl 2>&1 | tee $(BUILD)/tl1_$(STAGE).figures
 
+# Worst setup paths at SS and hold paths at FF of a saved stage, grouped by
+# start and end unit (flow/scripts/timing_triage.py); TRIAGE_SIGNOFF=1 reads
+# the last sign-off run's reports instead.
+.PHONY: triage
+triage:
+ifeq ($(TRIAGE_SIGNOFF),1)
+	$(PYTHON) flow/scripts/timing_triage.py --signoff build/signoff/tl1/timing | tee build/triage_signoff.txt
+else
+	STAGE_ODB=$(RESULTS)/$(STAGE_FILE_$(STAGE)).odb STAGE_SDC=$(RESULTS)/$(STAGE_FILE_$(STAGE)).sdc TRIAGE_OUT=$(ROOT)/$(BUILD)/triage_$(STAGE) \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/stage_paths.tcl > $(BUILD)/triage_$(STAGE).log 2>&1
+	$(PYTHON) flow/scripts/timing_triage.py --setup $(BUILD)/triage_$(STAGE)/setup.rpt --hold $(BUILD)/triage_$(STAGE)/hold.rpt \
+	  | tee $(BUILD)/triage_$(STAGE).txt
+endif
+
 STAGE_FILE_floorplan := 2_floorplan
 STAGE_FILE_place     := 3_place
 STAGE_FILE_cts       := 4_cts
@@ -314,5 +328,6 @@ signoff: final
 help:
 	@echo "Stages:  make synth | floorplan | place | cts | route | final"
 	@echo "Checks:  make ci | ci-function | ci-flow | equiv | early | floorplan-check | bench | model | signoff"
+	@echo "Timing:  make figures | triage STAGE=place|cts|route|final | triage TRIAGE_SIGNOFF=1"
 	@echo "Hand-off: make views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map, IR) into build/views"
 	@echo "Pictures: make picture | congestion-picture into build/picture"
