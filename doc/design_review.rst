@@ -391,9 +391,16 @@ of section 2.
        and the TAP, so it spreads over the reorder row into the congested
        centre band
      - Minor
-     - A region for the wait store by data flow, judged at global route. See
-       the floorplan table in the Adamant-TL1 Specification, section 10.3
-     - Global route with the region, overflow before and after
+     - The floorplan table gives the wait store the centre-north band
+       between A and P, where its data flow puts it, without a fence. A fence
+       for its registers west of the bank block was judged at global route and
+       dropped: the replay multiplexer's logic, unnamed after flat synthesis,
+       stayed outside and placement wire nearly doubled. The congestion over
+       the store came from its spread clock gates and the chains through
+       them, which copies of the gates remove (Adamant-TL1 Specification,
+       sections 10.3 and 10.4)
+     - Run record r15: global-route overflow 1,780 tracks before and 0 after,
+       with the fence trial
    * - WS-4
      - "Owed" counted a line from its allocation in the specification's miss
        queue, and from its miss transfer at the interface's fill port and in

@@ -379,27 +379,49 @@ proc picture::draw {} {
     gui::add_label $x [expr { $y + $shift }] $text "center" "white" 7
   }
 
-  # Placement regions and instance groups, named
+  # Placement regions, named: regions whose names differ only in a trailing
+  # number are named once, under their common bounds, with their cell count
+  set families [dict create]
   foreach region [$block getRegions] {
     set boxes [$region getBoundaries]
     if { [llength $boxes] == 0 } {
       continue
     }
-    set bounds [picture::bounds $boxes]
-    lassign $bounds x0 y0 x1 y1
-    gui::add_label [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }] \
-      "region [$region getName]" "center" "cyan" 8
+    regsub {_[0-9]+$} [$region getName] {} family
+    set cells 0
+    foreach group [$region getGroups] {
+      incr cells [llength [$group getInsts]]
+    }
+    dict lappend families $family [list [picture::bounds $boxes] $cells [$region getName]]
   }
-  # A group in a region is named on the region; the cells of a group
-  # without one are highlighted, a colour a group
+  dict for {family members} $families {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    set cells 0
+    foreach member $members {
+      lassign $member bounds count
+      lassign $bounds bx0 by0 bx1 by1
+      set x0 [expr { min($x0, $bx0) }]
+      set y0 [expr { min($y0, $by0) }]
+      set x1 [expr { max($x1, $bx1) }]
+      set y1 [expr { max($y1, $by1) }]
+      incr cells $count
+    }
+    if { [llength $members] == 1 } {
+      set text "region $family ($cells cells)"
+    } else {
+      set text "regions ${family}_0 to [expr { [llength $members] - 1 }] ($cells cells)"
+    }
+    gui::add_label [expr { ($x0 + $x1) / 2.0 }] [expr { $y1 + 1.0 }] $text "bottom center" "cyan" 8
+  }
+  # The cells of a group without a region are highlighted, a colour a group
   set highlight 2
   foreach group [$block getGroups] {
     set insts [$group getInsts]
     set region [$group getRegion]
     if { $region ne "NULL" && [llength [$region getBoundaries]] > 0 } {
-      lassign [picture::bounds [$region getBoundaries]] x0 y0 x1 y1
-      gui::add_label [expr { ($x0 + $x1) / 2.0 }] [expr { $y1 - 1.0 }] \
-        "group [$group getName] ([llength $insts] cells)" "top center" "cyan" 8
       continue
     }
     if { [llength $insts] == 0 } {
@@ -413,6 +435,7 @@ proc picture::draw {} {
       "group [$group getName] ([llength $insts] cells)" "bottom center" "cyan" 8
     set highlight [expr { $highlight % 7 + 1 }]
   }
+
 
   # Pin groups: their pins highlighted, a colour a group, and named beside
   # the edge
