@@ -13,13 +13,14 @@ The miss, fill, replay and retire rules of the texture L1 are checked in two
 Murphi models. ``model/tl1_l2_messages.m`` covers the messages between the
 block and L2 across a core reset. ``model/tl1_pipeline.m`` follows the pipeline
 cycle by cycle from L to the output queue, with the tag array, use counts, wait
-store, replay pick, the count of lines owed, request and fill-order queues,
+store, replay pick, the count of lines outstanding, request and fill-order
+queues,
 fills, reorder slots and the head merge. Both are checked with Rumur at the
 smallest size at which requests collide and every rule can bind.
 
 Both models were first checked before the RTL was written, with a miss queue
 that held whole quads. The wait store by reorder slot and the miss queue
-counted in lines owed then changed the pipeline model. That change was written
+counted in lines outstanding then changed the pipeline model. That change was written
 at the same time as the RTL change, not before it.
 
 2 Message model
@@ -55,11 +56,12 @@ The model checks the following:
   yet received, in the same order. A message the block does not expect
   violates this.
 * No two valid tags are equal.
-* From every reachable state, a state with no line owed is reachable (Rumur
+* From every reachable state, a state with no line outstanding is reachable
+  (Rumur
   liveness), and no state is without a step.
 
 The message model is unchanged by the miss queue counted in lines. The count of
-lines owed only limits when A may allocate a line. The model already allocates
+lines outstanding only limits when A may allocate a line. The model already allocates
 at any time into any free slot, so the design with the count shows a subset of
 the behaviours checked. The fill-order queue frees a line at its last beat, as
 before, and the reset rules are the same.
@@ -83,7 +85,8 @@ sections 3 to 7:
   sized to the number of reorder slots.
 * Victim candidates are registered a cycle ahead. A drops candidates equal
   to its own hit slots, and a quad waits at A while too few remain.
-* A line is owed from the edge at which A allocates it to the edge at which
+* A line is outstanding from the edge at which A allocates it to the edge at
+  which
   its last beat is taken. Flags for room for one and for two lines are
   registered from the count after each edge. A quad that allocates n lines
   completes only when the flag for n is set, and a quad that allocates none
@@ -106,8 +109,8 @@ sections 3 to 7:
 
 The sizes are chosen so that each rule of the miss path can bind. Four line
 addresses on three tag lines let lines pinned by waiting quads leave a quad
-without a victim. With two lines owed at most and three tag lines, a quad can
-find two victims while one line is owed, which is where the flags for one and
+without a victim. With two lines outstanding at most and three tag lines, a
+quad can find two victims while one line is outstanding, which is where the flags for one and
 two lines differ. Four quads a run on three reorder slots can fill every slot
 with waiting quads and hold a fourth at A. The sizes are listed below.
 
@@ -117,7 +120,7 @@ Parameter                       Value
 Line addresses                  4
 Tag lines                       3
 Reorder slots, wait entries     3
-Lines owed (``MISS_DEPTH``)     2
+Outstanding (``MISS_DEPTH``)    2
 Request, fill-order queues      2 lines
 Lines L2 can owe                2
 Use-count range                 0 to 3
@@ -151,7 +154,7 @@ The model checks the following:
   a quad that owes all its passes holds one. The pick names only a valid entry
   with both wait bits clear, so no entry is replayed twice, and a replayed
   quad finds its lines present.
-* Lines owed: no allocation takes the count past the depth, the count equals
+* Lines outstanding: no allocation takes the count past the depth, the count equals
   the lines in the request queue plus those that L2 owes, and the room flags
   follow it.
 * Structure: no pass meets a pair write in B, at most one output-queue push
@@ -164,7 +167,7 @@ run fails. They include a victim candidate equal to the quad's own hit line, L
 hits and misses on a line allocated one cycle earlier, a quad held at A for room
 for its second line, for a victim, or only by a full reorder buffer, a line that
 completes as its waiting quad is pushed, every slot waiting at once, a line
-named by every slot, the depth of lines owed reached, a held pick younger than
+named by every slot, the depth of lines outstanding reached, a held pick younger than
 a ready entry, a replay taken with another entry ready, a two-pass head slot
 whose first pass went only to W, and a head slot's first pass in X while a D
 read is in flight.
@@ -264,7 +267,7 @@ Merge while D read in          Two output-queue pushes on one edge         341,3
 flight
 Taken entry not left out of    No entry replayed twice                     114,868
 the pick
-Two new lines on the flag      Lines owed exceed the depth                 6,126
+Two new lines on the flag      Lines outstanding exceed the depth          6,126
 for one
 Use count one short of the     Use count overflow                          224
 slots
@@ -299,9 +302,9 @@ The traces are as follows.
   pick loads entry 0 again instead of entry 1, and the next cycle offers an
   entry that has left.
 * Two new lines on the flag for one. A quad on X allocates a line, so one line
-  is owed and only the flag for one line is set. A quad on Y and Z finds two
-  victims, completes on that flag, and its second line is the third owed at a
-  depth of two.
+  is outstanding and only the flag for one line is set. A quad on Y and Z finds
+  two victims, completes on that flag, and its second line is the third
+  outstanding at a depth of two.
 * Use count one short of the slots. Three quads on X wait in the three slots,
   and the third raises the count of X past the narrower range.
 * Full buffer ignored for a waiting quad. Three quads on X wait in all three
