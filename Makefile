@@ -37,6 +37,7 @@ OUTLINE_SCRIPT   ?= flow/scripts/outline.py
 FLOORPLAN_HOOKS  ?= flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 PLACE_HOOKS      ?= flow/hooks/pre_global_place.tcl flow/hooks/post_global_place.tcl flow/scripts/channels.tcl flow/scripts/gate_clones.tcl flow/scripts/scan_stitch.tcl
 CTS_HOOKS        := flow/hooks/post_cts.tcl
+ROUTE_HOOKS      := flow/hooks/post_global_route.tcl
 FINAL_HOOKS      := flow/hooks/pre_final_report.tcl
 
 # -----------------------------------------------------------------------------
@@ -94,7 +95,7 @@ cts: place
 	$(call stage,cts,$(STAMPS)/place $(CTS_HOOKS) $(STAMPS)/cts.settings tools/flow.mk)
 
 route: cts
-	$(call stage,route,$(STAMPS)/cts flow/config.mk tools/flow.mk)
+	$(call stage,route,$(STAMPS)/cts $(ROUTE_HOOKS) flow/config.mk tools/flow.mk)
 
 final: route
 	$(call stage,final,$(STAMPS)/route $(FINAL_HOOKS) flow/config.mk tools/flow.mk)

@@ -127,4 +127,5 @@ export HOLD_SLACK_MARGIN = 10
 # Routing and finishing
 # -----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(TL1_ROOT)/flow/hooks/pre_final_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TL1_ROOT)/flow/hooks/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL  = $(TL1_ROOT)/flow/hooks/pre_final_report.tcl
