@@ -127,5 +127,16 @@ The layout of pad1 is that of commit 63bf8b7, whose flow a second worktree
 (verify) reran from placement to the final layout and reproduced exactly:
 2,910 gate copies of 237 gates, global routing with no overflow, a tree of
 38.0 ps and 38.7 ps routed, and 4,251 and 1,347 hold buffers. Detailed
-routing ended with no violation. The sign-off figures of that layout are in
-run record r16.
+routing ended with no violation.
+
+The sign-off command's slack and electrical checks on that layout (a partial
+run in the verify worktree) gave setup +57.3 ps at SS and hold +5.7 ps at FF,
+but two hold buffers of the repair after global routing over the slew limit
+at SS: one BUFx2 drove thirteen write-mask pins of reorder macro 6 at
+0.424 ns against 0.320, another reached 0.322. The flow now repairs the
+limits after that hold repair, repairs hold once more and the limits a last
+time, and routes the touched nets again (flow/hooks/post_global_route.tcl,
+commit 3f21a9f): two slew violations, 73 more hold buffers and one more
+buffer, no overflow, hold at least +10 ps by the router's estimate, and
+38.2 ps of skew routed. The whole sign-off run of that commit is run record
+r16.
