@@ -13,15 +13,16 @@ listed below.
    * - Document
      - Content
    * - `Adamant-TL1 Specification <spec.html>`_
-     - Function, pipeline, units, floorplan, power grid, targets and derived
-       sizes
+     - Function, pipeline, units, floorplan, clock tree, power grid, targets
+       and derived sizes
    * - `Adamant-TL1 Interface Specification <interface.html>`_
      - Ports, payloads, ordering, registers, resets and the test access port
    * - `Adamant-TL1 Integration Notes <integration.html>`_
-     - Neighbours, pin order, resets, clocks, test duties, power and hand-off
-       views
+     - Outline, neighbours, pins, resets, clocks and port budgets, power and
+       bumps, test modes, margins, known limits and hand-off views
    * - `Adamant-TL1 Design Review <design_review.html>`_
-     - Findings of the plan's reviews with their fixes and tests
+     - Findings of the plan's reviews and of the wait-store change's review,
+       with their fixes and tests
    * - `Adamant-TL1 protocol models <models.html>`_
      - Murphi models of the miss, fill, replay and retire rules, their results
        and the directed tests made from their counterexamples

@@ -6,15 +6,89 @@ Adamant-TL1 Integration Notes
 ===================
 
 Adamant-TL1 is the texture L1 of one texture processor, and the GPU holds forty
-of them, one per compute unit. It is delivered as one hard block, ``tl1``, with
-a die of 276.912 x 187.920 um and a core of 272.592 x 183.600 um, fixed at
-RTL freeze. Three
-neighbours abut its south edge in the texture processor's column. The table
-names them and the ports they serve.
+of them, one per compute unit. It is delivered as one hard block, ``tl1``,
+whose outline was fixed at RTL freeze. Signal pins sit on the south and west
+edges only, and the north and east edges carry none. The ports and their
+protocols are given in the Adamant-TL1 Interface Specification.
+
+1.1 Outline
+-----------
+
+The table gives the outline and the layers that the block uses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Die
+     - 276.912 x 187.920 um (52,037 um2), 1.5:1, long side south
+   * - Core
+     - 272.592 x 183.600 um, 2.16 um inside the die edge on every side
+   * - Signal layers
+     - M1 to M7
+   * - Supply layers
+     - M8 and M9, which carry only the grid
+   * - Signal pins
+     - 1,125, of which 1,008 on the south edge (M5 and M7) and 117 on the
+       west edge (M4 and M6), each touching the die edge
+   * - Supply pins
+     - ``VDD`` and ``VSS``, as the M9 straps of the grid
+   * - Macros
+     - Four ``fakeram_256x128`` banks and eight ``fakeregfile_128x64``
+       reorder macros, all inside the core
+
+1.2 Keep-outs
+-------------
+
+The LEF abstract blocks every layer from M1 to M9 over the whole outline,
+apart from the pins and the supply straps, so the chip routes nothing across
+the block. The block asks for no keep-out outside its outline. The ring of
+2.16 um between the die edge and the core holds no cells, only the pins, and
+the neighbours may abut the die edge. The
+macros' own keep-outs (1.08 um at their sides and 0.54 um above and below) lie
+inside the core and do not matter outside.
+
+1.3 Neighbours and abutment
+---------------------------
+
+Three neighbours abut the south edge in the texture processor's column. The
+table gives the stretch of the south edge that each one faces, from the pin
+placement, with x measured from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 38
+
+   * - Neighbour
+     - Faces x (um)
+     - Pins
+     - Ports
+   * - Address block
+     - 2.3 to 50.2
+     - 178
+     - ``req_*``
+   * - Filter block
+     - 50.4 to 193.5
+     - 530
+     - ``tex_*``
+   * - L2 return stub
+     - 193.7 to 274.6
+     - 300
+     - ``miss_*`` (193.7 to 204.8), ``fill_*`` (205.1 to 274.6)
+
+The west edge carries the register port, the clocks, the resets and the test
+pins. Their sources are the register master, the chip's clock and reset
+network and its test controller, which need not abut the block. A neighbour
+that abuts without a routing channel places each of its pins at the x and on
+the layer of the block's pin, as the Pin order of tl1 gives them.
+
+The table gives the duties of each south neighbour at the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
 
    * - Neighbour
      - Ports
@@ -34,75 +108,98 @@ names them and the ports they serve.
 The protocols of these ports are given in the Adamant-TL1 Interface
 Specification, sections 2 and 3.
 
-2 Pin order
-===========
+2 Pins
+======
+
+The position, layer and coordinates of every pin are given in the Pin order
+of tl1, which the flow writes from the placed ports. This section gives the
+groups on each edge. Within each bus, bit 0 is the westmost pin on the south
+edge and the northmost pin on the west edge.
 
 2.1 South edge
 --------------
 
-The four wide ports sit on the south edge in one run, at one pitch of W / 1008,
-about 0.270 um, alternating between M5 and M7 from the west end. Within each bus, bit 0
-is the westmost pin. The table gives the order from west to east, which the
-neighbours follow.
+The four wide ports sit on the south edge in one run of 1,008 pins, at one
+pitch of W / 1008, about 0.270 um, where W is the core width. Pins alternate
+between M5 and M7 from the west end, so position p is on M5 when p is even and
+on M7 when p is odd, and it lies about 2.16 + (p + 0.5) x W / 1008 um from the
+die's south-west corner. The table gives the groups from west to east, which
+the neighbours follow.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 15 15
+   :widths: 12 48 10 12 18
 
    * - Group
      - Pins, west to east
      - Pins
-     - First position
+     - Positions
+     - x (um)
    * - Request
      - ``req_valid``, ``req_ready``, ``req_line0[0:23]``,
        ``req_line1[0:23]``, ``req_select[0:111]``, ``req_tag[0:15]``
      - 178
-     - 0
+     - 0 to 177
+     - 2.3 to 50.2
    * - Texel output
      - ``tex_valid``, ``tex_ready``, ``tex_tag[0:15]``,
        ``tex_data[0:511]`` (lanes 0 to 15)
      - 530
-     - 178
+     - 178 to 707
+     - 50.4 to 193.5
    * - Miss request
      - ``miss_valid``, ``miss_ready``, ``miss_line[0:23]``,
        ``miss_tag[0:15]``
      - 42
-     - 708
+     - 708 to 749
+     - 193.7 to 204.8
    * - Fill
      - ``fill_valid``, ``fill_ready``, ``fill_data[0:255]``
      - 258
-     - 750
-
-Position p, counted from 0 at the west end, lies at about (p + 0.5) x W / 1008
-from the south-west corner, where W is the core width, and is on M5 when p is
-even and on M7 when p is odd.
+     - 750 to 1007
+     - 205.1 to 274.6
 
 2.2 West edge
 -------------
 
 The register port, clocks, resets and test pins sit on the west edge in one
-run of 117 pins, evenly pitched over the core height and alternating between M4
-and M6 from the north end. The table gives the order from north to south.
+run of 117 pins, about 1.57 um apart over the core height, alternating between
+M4 and M6 from the north end. The table gives the groups from north to south.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 10 12 18
 
    * - Pins, north to south
      - Pins
+     - Positions
+     - y (um)
    * - ``reg_req``, ``reg_write``, ``reg_addr[0:5]``, ``reg_wdata[0:31]``
      - 40
+     - 0 to 39
+     - 185.0 to 123.8
    * - ``reg_ack``, ``reg_rdata[0:31]``
      - 33
+     - 40 to 72
+     - 122.2 to 72.0
    * - ``reg_clk``, ``reg_rst_n``, ``clk``, ``rst_n``, ``tck``, ``trst_n``
      - 6
+     - 73 to 78
+     - 70.4 to 62.6
    * - ``tms``, ``tdi``, ``tdo``, ``mbist_mode``, ``scan_mode``, ``scan_en``
      - 6
+     - 79 to 84
+     - 61.0 to 53.1
    * - ``scan_in[k]`` then ``scan_out[k]``, for k from 0 to 15
      - 32
+     - 85 to 116
+     - 51.6 to 2.9
 
 3 Resets
 ========
+
+3.1 Rules
+---------
 
 The address block, the filter block and the L2 return stub must share ``rst_n``
 with the block. When ``rst_n`` is asserted the block pulls ``req_ready``,
@@ -122,12 +219,95 @@ Against a core reset alone ``reg_ack`` falls from a ``reg_clk`` flop, in step
 with the master's clock. Each of ``rst_n`` and ``reg_rst_n`` must be held low
 for at least four ``reg_clk`` cycles with both ``clk`` and ``reg_clk``
 running, and ``clk`` must keep running through a reset of ``reg_rst_n``
-alone. ``trst_n`` resets the TAP directly and may be
-pulsed with ``tck`` stopped. What each reset does alone is given in the
-Adamant-TL1 Interface Specification, section 8.
+alone. ``trst_n`` resets the TAP directly, has no minimum width and may be
+pulsed with ``tck`` stopped.
 
-4 Clocks
-========
+``rst_n`` and ``reg_rst_n`` may be asserted and released at any time. Each
+clears its two-stage reset synchronizer at once, and the synchronizer releases
+its domain two edges of the domain's clock after the pin rises. In
+``scan_mode`` the synchronizers are bypassed and the internal resets follow
+the pins directly.
+
+3.2 Each reset alone
+--------------------
+
+The table gives what each reset does when it is asserted alone. The full rules
+are given in the Adamant-TL1 Interface Specification, section 8, and the
+Adamant-TL1 Specification, section 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - Every ``clk``-domain register that carries a reset, at the first
+       ``clk`` edge of the reset: quads taken and not delivered are dropped,
+       the tag array is emptied, the wait store and the miss, request,
+       fill-order and output queues are emptied, the reorder buffer is freed
+       with both pointers at slot 0, ``POLICY`` and every counter read 0, and
+       the MBIST controller goes idle with done and the fail flags clear. The
+       core reset also reaches ``reg_clk`` through a synchronizer and clears
+       the ``reg_ack`` flop
+     - The contents of the twelve macros and data-only registers (the texels
+       in the crossbar register and the output queue). The ``reg_clk`` side
+       of the register port and the TAP
+   * - ``reg_rst_n``
+     - The ``reg_clk`` side of the register port: its handshake state, the
+       request level to the core, ``reg_ack`` and ``reg_rdata`` (to 0), and
+       its synchronizers
+     - The whole ``clk`` domain, whose traffic goes on and whose counters keep
+       counting, and the TAP
+   * - ``trst_n``
+     - The TAP state machine (Test-Logic-Reset), the instruction register
+       (IDCODE), the MBIST start level and the ``tdo`` flop, at once. With
+       start low, a BIST run in progress stops and the controller clears done
+       and the fail flags
+     - The functional ports and the register port
+
+3.3 Ports during and after a reset
+----------------------------------
+
+The table gives the ports during each reset and after its release. Edges are
+those of the domain's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - During the reset
+     - After the release
+   * - ``rst_n``
+     - ``req_ready``, ``fill_ready``, ``tex_valid`` and ``miss_valid`` fall in
+       the cycle the reset arrives. ``reg_ack`` falls at the third
+       ``reg_clk`` edge after ``rst_n`` falls (the fourth when ``rst_n`` falls
+       just ahead of an edge) and stays low. A register access that overlaps
+       the reset is performed after it ends
+     - The core leaves reset at the second ``clk`` edge after ``rst_n``
+       rises. ``req_ready`` rises at the third or fourth edge, and a quad
+       offered from the first cycle is taken then. ``tex_valid`` and
+       ``miss_valid`` stay low until there is traffic, and ``fill_ready``
+       until the first miss transfer. ``tex_tag`` reads 0 and ``tex_data`` is
+       undefined until the first quad
+   * - ``reg_rst_n``
+     - ``reg_ack`` falls at once. An access in progress is performed once if
+       its request level had reached the core, and not at all otherwise
+     - The port leaves reset at the second ``reg_clk`` edge after
+       ``reg_rst_n`` rises. A request raised in the first cycle after the
+       release is sampled at the first edge out of reset and served normally
+   * - ``trst_n``
+     - ``tdo`` is 0
+     - The first rising edge of ``tck`` samples ``tms``, so an IDCODE read
+       can begin in the first ``tck`` cycle
+
+4 Clocks and port timing
+========================
+
+4.1 Clocks
+----------
 
 The table gives the clocks that the chip delivers. The ports on ``clk`` are
 timed against neighbours on the same core clock, and no divided clock reaches
@@ -151,77 +331,737 @@ the boundary.
      - at most 100 MHz
      - Test clock, asynchronous to both
 
-The port budgets, 400 ps on ``req_*`` and ``tex_*``, 550 ps on ``miss_*`` and
-``fill_*`` and 5 ns on the register port, are the time that the neighbour takes
-outside the block. The block meets the rest of each 1.0 ns cycle at SS with its
-port registers near the mean clock arrival.
+Every clock is timed with 30 ps of setup and 8 ps of hold uncertainty and an
+on-chip variation derate of 5% on cells and nets, and 10% on the macros, which
+have a typical view only.
 
-5 Test controller
-=================
+4.2 Insertion delay and skew
+----------------------------
 
-The chip's test controller has the duties below.
-
-* It holds ``scan_mode`` and ``mbist_mode`` static for a whole test session and
-  changes them only while ``rst_n`` is low. Functional use after a test session
-  starts with a core reset.
-* In scan shift it sets ``scan_mode`` and ``scan_en`` high and drives ``clk``
-  and ``reg_clk`` at 100 MHz. The block has no test clock multiplexer of its own.
-* It drives the sixteen chains on ``scan_in[15:0]`` and reads ``scan_out[15:0]``.
-  Chains 0 to 13 are on ``clk``, chain 14 on ``reg_clk`` and chain 15 on
-  ``tck``. Each ``scan_out`` repeats its ``scan_in`` after as many shifts as
-  the chain is long. The lengths are given in the Adamant-TL1 Specification,
-  section 9.1.
-* It runs memory BIST through the block's TAP with ``mbist_mode`` high, as the
-  Adamant-TL1 Interface Specification, section 9, gives.
-* It assigns the manufacturer field of IDCODE, bits 11:1, at chip integration.
-  The block's TAP has no boundary register and is reached as one TAP on the
-  chip's test network.
-
-6 Power and bumps
-=================
-
-Supply reaches the block only from bumps on a 50 um pitch, VDD and VSS
-alternating in a checkerboard, landing on M9. M8 and M9 carry power only.
-Twenty-four bumps with 16 um pads serve the block, twelve on each rail, and
-their positions are given in the bump map of the hand-off.
-
-The block's static drop limit is 3% per rail at 1.25 times its peak power,
-measured from its bumps down to the cells. Drops in the package and in the
-chip's bump supply add to it and are budgeted at chip level.
-
-The table gives the power figures known now. They are estimates, because the
-macro figures rest on abstract macro models and the cell power has not yet been
-simulated with parasitics.
+Insertion delay is the arrival of the clock edge at the register clock pins,
+from the clock pin driven by the constraints' port driver, with the parasitics
+extracted from the routed layout. The project's clock-tree check measures it
+for each clock, and its bound on skew is 40 ps. The table gives its figures on
+the layout of commit 3f21a9f, the layout of run record r16, at each corner
+(``CLOCK_CORNER`` set to SS, TT and FF, one session a corner). The twelve
+macros' clock pins lie within the registers' range at every corner: 284.0 to
+295.2 ps at SS, 208.3 to 223.9 ps at TT and 165.9 to 183.9 ps at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 25 30
+   :widths: 12 10 26 14 12 26
+
+   * - Clock
+     - Corner
+     - Insertion delay (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Run
+   * - ``clk``
+     - SS
+     - 277.2 to 315.4
+     - 296.3
+     - 38.2
+     - r16, own clock check
+   * - ``reg_clk``
+     - SS
+     - 89.0 to 91.4
+     - 90.6
+     - 2.3
+     - r16, own clock check
+   * - ``tck``
+     - SS
+     - 119.9 to 123.6
+     - 122.8
+     - 3.7
+     - r16, own clock check
+   * - ``clk``
+     - TT
+     - 203.9 to 233.7
+     - 221.8
+     - 29.8
+     - r16, own clock check
+   * - ``reg_clk``
+     - TT
+     - 65.8 to 67.3
+     - 66.5
+     - 1.6
+     - r16, own clock check
+   * - ``tck``
+     - TT
+     - 86.4 to 90.2
+     - 89.4
+     - 3.8
+     - r16, own clock check
+   * - ``clk``
+     - FF
+     - 162.1 to 190.3
+     - 180.0
+     - 28.2
+     - r16, own clock check
+   * - ``reg_clk``
+     - FF
+     - 52.3 to 54.0
+     - 53.2
+     - 1.7
+     - r16, own clock check
+   * - ``tck``
+     - FF
+     - 66.9 to 71.1
+     - 70.2
+     - 4.1
+     - r16, own clock check
+
+On the layout of run record r13 the same check read 338.4 to 393.3 ps on
+``clk``, 54.9 ps of skew, which the clock-gate copies of the present flow
+brought within the bound (Adamant-TL1 Specification, section 10.4).
+
+The port budgets below count from the mean arrival at the block's registers.
+The chip's clock tree therefore balances the block's ``clk`` pin against the
+neighbours' registers by the block's mean insertion delay at each corner, or
+accounts for the difference in the neighbours' budgets. The Liberty model of
+each corner carries the insertion delay in its port arcs, which are timed from
+the ``clk`` pin. The sign-off clock check holds the registers on the port paths
+of ``clk`` within 30 ps of the mean arrival at every corner, inside the
+block's own share of each budget.
+
+4.3 Port budgets
+----------------
+
+The budget of a port is the time that the neighbour takes outside the block,
+counted from the mean clock arrival at the block's registers. For an input it
+is the latest arrival of the data at the pin, and the data must not change
+before the clock edge (minimum 0). For an output it is the time from the pin
+to the neighbour's register, setup included, and the neighbour's hold
+requirement must not exceed 0. A port's handshake signal in the other
+direction gets the same budget. The table gives the budgets in the functional
+and BIST modes, which the sign-off configuration holds as the specification's
+limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 10 17 17
+
+   * - Ports
+     - Neighbour
+     - Clock
+     - Input, max / min
+     - Output, max / min
+   * - ``req_valid``, ``req_line0``, ``req_line1``, ``req_select``,
+       ``req_tag`` in, ``req_ready`` out
+     - Address block
+     - ``clk``
+     - 400 / 0 ps
+     - 400 / 0 ps
+   * - ``tex_ready`` in, ``tex_valid``, ``tex_tag``, ``tex_data`` out
+     - Filter block
+     - ``clk``
+     - 400 / 0 ps
+     - 400 / 0 ps
+   * - ``miss_ready`` in, ``miss_valid``, ``miss_line``, ``miss_tag`` out
+     - L2 return stub
+     - ``clk``
+     - 550 / 0 ps
+     - 550 / 0 ps
+   * - ``fill_valid``, ``fill_data`` in, ``fill_ready`` out
+     - L2 return stub
+     - ``clk``
+     - 550 / 0 ps
+     - 550 / 0 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in,
+       ``reg_ack``, ``reg_rdata`` out
+     - Register master
+     - ``reg_clk``
+     - 5 / 0 ns
+     - 5 / 0 ns
+   * - ``tms``, ``tdi``, ``trst_n`` in, ``tdo`` out
+     - Test controller
+     - ``tck``
+     - 4 / 0 ns
+     - 4 / 0 ns
+   * - ``scan_in[0:13]``, ``scan_out[0:13]``
+     - Test controller
+     - ``clk``
+     - 400 / 0 ps
+     - 400 / 0 ps
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - Test controller
+     - ``reg_clk``
+     - 4 / 0 ns
+     - 4 / 0 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - Test controller
+     - ``tck``
+     - 4 / 0 ns
+     - 4 / 0 ns
+
+Of a 1.0 ns cycle, the block meets the rest of each budget at SS (600 ps on
+``req_*`` and ``tex_*``, 450 ps on ``miss_*`` and ``fill_*``), uncertainty
+included. ``tdo`` leaves on the falling edge of ``tck`` and is taken on the
+next rising edge, and the release of ``trst_n`` is timed as a recovery check
+on ``tck``. In scan shift every scan port keeps 40% of the 10 ns period, 4 ns,
+and the four wide ports keep their functional budgets as absolute times
+against the 100 MHz clock. In ``scan_mode`` the neighbours ignore the wide
+ports.
+
+The other inputs carry no budget of this kind. The table gives their timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pins
+     - Timing
+   * - ``rst_n``
+     - Asynchronous. The assertion reaches the synchronizer and the port gates
+       within one ``clk`` period, and the release is synchronized, so it has
+       no hold relation to any clock
+   * - ``reg_rst_n``
+     - Asynchronous, with the assertion bounded to one ``reg_clk`` period
+   * - ``scan_mode``, ``mbist_mode``
+     - Static for a test session (section 6.1). Each sign-off mode holds them
+       constant
+   * - ``scan_en``
+     - Constant within each sign-off mode. It switches between shift and
+       capture, so placement and routing give it 400 ps outside against
+       ``clk`` at 1 GHz, and its tree was built for the core clock
+
+The block was timed with every input driven by a ``BUFx4_ASAP7_75t_L`` cell
+and every output loaded with 5 fF. A weaker driver or a heavier load must be
+timed at chip level with the Liberty model, which is written without the
+driving cell.
+
+5 Power and bumps
+=================
+
+5.1 Bumps
+---------
+
+Supply reaches the block only from bumps on a 50 um pitch, VDD and VSS
+alternating in a checkerboard, landing on M9. Twenty-four bumps with 16 um pads
+serve the block, twelve on each rail, in four rows of six. Their positions are
+given in the Bump map of tl1 and summarized in the table, from the die's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Columns, x (um)
+     - 16.912, 66.912, 116.912, 166.912, 216.912, 266.912. The last column
+       stands 10 um from the east edge, over the banks
+   * - Rows, y (um)
+     - 18.960, 68.960, 118.960, 168.960, centred on the die
+   * - South-west bump
+     - VDD, with the rails alternating along each row and each column
+   * - M9 straps under each pad
+     - Two or three of the pad's rail
+
+The chip places the block so that these sites fall on its own bump grid. The
+block's M9 straps are its supply pins, and the chip's grid does not cross the
+block (section 1.2).
+
+5.2 Power
+---------
+
+The peak load is a sustained all-hit quad stream with a fill in flight, with
+activity from the testbench's workload run. Each bank is counted at 6 mW and
+each reorder macro at 3 mW at 1 GHz, which are estimates. The table gives the
+power of the sign-off power run on the layout of run record r13 (68.13 mW in
+all, of which 49.2 mW in the macros). It is an estimate, because the macro
+figures are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
    * - Part
-     - At 1 GHz
+     - On the workload
      - At 1.25 times
-   * - Four texel banks, 6 mW each
-     - 24 mW
-     - 30 mW
-   * - Eight reorder macros, 3 mW each
-     - 24 mW
-     - 30 mW
-   * - Macros
-     - 48 mW
-     - 60 mW
-   * - Standard cells
-     - from the workload power run
+     - Run
+   * - Macros (the specification gives 4 x 6 mW + 8 x 3 mW = 48 mW)
+     - 49.2 mW
+     - 61.5 mW
+     - r13
+   * - Standard cells and clock tree
+     - 18.9 mW
+     - 23.7 mW
+     - r13
+   * - Block
+     - 68.1 mW
+     - 85.2 mW
+     - r13
+
+5.3 IR drop and the chip's share
+--------------------------------
+
+The specification's limit is 3% static drop per rail at 1.25 times the peak
+power. Drops in the package, the chip's bump supply and the block add, so the
+3% is shared out between the levels. The block's own drop is measured from its
+bumps down to the cells, and the rest of the 3% is left to the chip. The table
+gives the figures of the layout of run record r16 (commit 3f21a9f), scaled
+from the simulated power to 1.25 times, as static drop scales with current.
+They rest on the estimated macro powers, and the release run's figures will
+replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 14 18 12
+
+   * - Rail
+     - At the simulated power
+     - At 1.25 times peak
+     - Limit
+     - Left to the chip
+     - Run
+   * - VDD
+     - 1.22%
+     - 1.53%
+     - 3%
+     - 1.47%
+     - r16
+   * - VSS
+     - 1.25%
+     - 1.56%
+     - 3%
+     - 1.44%
+     - r16
+
+The block's share of the drop is divided among its layers as the Adamant-TL1
+Specification, section 12.2, gives. The grid is the same at final route as at
+the floorplan.
+
+6 Test
+======
+
+6.1 Modes
+---------
+
+The mode is set by three static pins, which the chip's test controller holds
+for a whole test session and changes only while ``rst_n`` is low. Functional
+use after a test session starts with a core reset. The table gives the
+settings, which the constraints of each sign-off mode fix by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 13 25 28
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``mbist_mode``
+     - Clocks
+     - Behaviour
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``reg_clk`` and ``tck`` 100 MHz
+     - Normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - All three at 100 MHz
+     - Every flop takes its scan input and every clock gate is open. The
+       internal resets follow the reset pins, which the test controller holds
+       high
+   * - Capture
+     - 1
+     - 0
+     - 0
+     - All three at 100 MHz
+     - Clock gates follow their enables and the internal resets follow the
+       reset pins. Not a mode of sign-off
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - ``clk`` 1.0 GHz, ``reg_clk`` and ``tck`` 100 MHz
+     - The macros belong to the MBIST controller. ``req_ready``,
+       ``fill_ready``, ``tex_valid`` and ``miss_valid`` stay low, and the
+       register port works
+
+6.2 Scan chains
+---------------
+
+The design uses full scan with sixteen chains of 26,385 flops in all, as the
+Adamant-TL1 Specification, section 9.1, gives. The table gives the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Chains
+     - Clock
+     - Length
+     - Content
+   * - 0 to 13
+     - ``clk``
+     - 1,875 or 1,876
+     - Core flops, 26,253 in all, so three chains hold 1,876 and eleven
+       hold 1,875
+   * - 14
+     - ``reg_clk``
+     - 79
+     - Register port handshake, its synchronizers and held data
+   * - 15
+     - ``tck``
+     - 53
+     - The TAP's 51 shift-register flops and the two flops of the done
+       synchronizer
+
+No chain mixes clock domains. The 14 flops with an asynchronous reset stay out
+of the chains: the four flops of the two reset synchronizers, and the TAP's
+state register, instruction register, MBIST start flop and ``tdo`` flop. Each
+``scan_out`` repeats its ``scan_in`` after as many shifts as the chain is long,
+so one load of every chain takes 1,876 shifts, 18.76 us at 100 MHz. Outside
+scan, each ``scan_out`` follows the last flop of its chain and is ignored, and
+each ``scan_in`` is held at a defined level.
+
+6.3 Test access port
+--------------------
+
+The TAP follows IEEE 1149.1 on ``tck``, with a 4-bit instruction register
+whose Capture-IR value is 0001. Data is shifted least significant bit first.
+The instruction register and the MBIST start level are updated on the falling
+edge of ``tck``, and ``tdo`` leaves a falling-edge flop and is 0 outside
+Shift-IR and Shift-DR. The table gives the instructions and their data
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Instruction
+     - Code
+     - DR length
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32
+     - 0x1A71_1001, selected in Test-Logic-Reset
+   * - MBIST_CTRL
+     - 1000
+     - 1
+     - Start level. Capture-DR loads its present value, and Update-DR sets it
+   * - MBIST_STATUS
+     - 1001
+     - 13
+     - Bit 0 done, bits 12:1 the fail flags, captured at Capture-DR
+   * - BYPASS
+     - 1111
+     - 1
+     - Captures 0. Every other code also selects BYPASS
+
+The block has no boundary register and is reached as one TAP on the chip's
+test network. The manufacturer field of IDCODE, bits 11:1, reads 0 and is
+assigned at chip integration.
+
+6.4 Memory BIST
+---------------
+
+The MBIST controller runs March C- on all twelve macros in parallel at 1 GHz,
+one operation a cycle on one address that all macros share, and then a
+write-mask test on the reorder macros. March C- runs over the 256 bank
+addresses, and the reorder macros take part at addresses 0 to 127 of each
+element. The table gives the operation cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 15 20
+
+   * - Element
+     - Macros
+     - Operations
+     - Addresses
+     - Cycles
+   * - up(w0)
+     - All
+     - 1
+     - 256
+     - 256
+   * - up(r0, w1)
+     - All
+     - 2
+     - 256
+     - 512
+   * - up(r1, w0)
+     - All
+     - 2
+     - 256
+     - 512
+   * - down(r0, w1)
+     - All
+     - 2
+     - 256
+     - 512
+   * - down(r1, w0)
+     - All
+     - 2
+     - 256
+     - 512
+   * - up(r0)
+     - All
+     - 1
+     - 256
+     - 256
+   * - up(mask test)
+     - Reorder
+     - 9
+     - 128
+     - 1,152
+   * - Total
+     - 
+     - 
+     - 
+     - 3,712
+
+March C- takes 10 operations on each of 256 addresses, 2,560 cycles, and the
+mask test 9 operations on each of 128 rows, 1,152 cycles, which gives 3,712
+operation cycles. The controller starts one cycle after it sees the
+synchronized start level, and done rises four cycles after the last operation
+(two to its compare and two more so that the fail flags are settled). Done
+therefore rises 1 + 3,712 + 4 = 3,717 ``clk`` cycles after the controller sees
+the start level. The start level crosses into ``clk`` in two or three edges,
+so done rises 3,719 or 3,720 ``clk`` cycles, about 3.72 us, after Update-DR
+sets start. Done then crosses into ``tck`` in two or three edges, so at 1 GHz
+and a 100 MHz ``tck`` it can be read about 3.75 us (375 ``tck`` cycles) after
+Update-DR.
+
+A run is made with ``mbist_mode`` high, as the Adamant-TL1 Interface
+Specification, section 9.3, gives.
+
+1. Load MBIST_CTRL and shift in 1. Update-DR raises the start level.
+2. Load MBIST_STATUS and read its 13 bits until done is 1.
+3. Shift 0 into MBIST_CTRL, which returns the controller to idle and clears
+   done and the fail flags.
+
+The status register is read as the table gives. Bit 0 leaves ``tdo`` first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Status
+     - Meaning
+   * - Done 1, bits 12:1 all 0
+     - Pass. Every macro is free of stuck cells and stuck write-mask bits
+   * - Done 1, some of bits 12:1 set
+     - Fail. Bit k + 1 names bank k (k from 0 to 3) and bit m + 5 names
+       reorder macro m (m from 0 to 7)
+   * - Done 0
+     - Run not finished. Done stays 0 while start is 0 or ``mbist_mode`` is
+       low, and the fail bits read 0 while done reads 0, so a run that never
+       shows done within the time above is not a pass
+
+A core reset during a run clears the controller, and the run starts again
+once the reset ends if start is still 1. ``trst_n`` clears start and stops the
+run.
+
+6.5 Test controller duties
+--------------------------
+
+The chip's test controller has the duties below.
+
+* It holds ``scan_mode`` and ``mbist_mode`` static for a whole test session,
+  changes them only while ``rst_n`` is low, and ends the session with a core
+  reset.
+* In scan shift it sets ``scan_mode`` and ``scan_en`` high, holds ``rst_n``
+  and ``reg_rst_n`` high, and drives ``clk`` and ``reg_clk`` at 100 MHz. The
+  block has no test clock multiplexer of its own. It drives ``tck`` for
+  chain 15.
+* It drives the sixteen chains on ``scan_in[15:0]`` and reads
+  ``scan_out[15:0]``.
+* It runs memory BIST through the block's TAP with ``mbist_mode`` high and
+  ``clk`` at 1 GHz (section 6.4).
+* It assigns the manufacturer field of IDCODE.
+
+6.6 What was shown on the netlists
+----------------------------------
+
+The table gives where each test feature was run, and on which design. The
+gate-level runs are zero-delay simulations, and the timing of each mode comes
+from sign-off timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Feature
+     - Run
+     - Result
+   * - Scan shift
+     - The project's scan shift check simulates the final netlist with
+       ``scan_mode`` and ``scan_en`` high, the reset pins high and all three
+       clocks at 100 MHz, shifts a distinct pattern through all sixteen chains
+       and checks every flop in place and polarity. It shifts only, with no
+       capture cycle
+     - 16 chains, 26,385 flops, passed on the layout of run record r13
+   * - Scan capture
+     - Not simulated. No test patterns have been generated
+     - 
+   * - Memory BIST, clean
+     - Bench run test=mbist, on the RTL in the bench check, and on the
+       synthesized and final netlists in the sign-off gate-level simulation,
+       from three random starts and from all ones. It includes a core reset
+       in mid-run
+     - Every fail flag 0, passed in run record r13
+   * - Memory BIST, planted faults
+     - The same run with a cell of bank 3 stuck at 1 and write-mask bit 0 of
+       reorder macro 0 stuck, on the same designs
+     - Fail flags of bank 3 and reorder macro 0 only (status bits 4 and 5),
+       passed in run record r13
+   * - TAP
+     - Bench run test=tap (IDCODE after ``trst_n``, BYPASS, unused codes,
+       paused shifts, a start outside ``mbist_mode``), on the same designs
+     - Passed in run record r13
+   * - Timing of each mode
+     - Sign-off timing of ``func``, ``shift`` and ``mbist`` at SS, TT and FF,
+       with extracted parasitics
+     - Passed in run record r13 (section 7.1)
+
+7 Margins, estimates and limits
+===============================
+
+7.1 Margins left for the chip
+-----------------------------
+
+The block meets hold on every port with a minimum outside delay of 0, under
+8 ps of hold uncertainty. A neighbour's register whose clock arrives later
+than the block's mean, or whose own hold requirement exceeds 0, takes from the
+hold slack that the block leaves, beyond the 8 ps that the block already
+allows for. The table gives the worst slack over all paths and modes from
+the whole sign-off runs of the closing layouts. The release run's figures
+will replace these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 28 30
+
+   * - Figure
+     - Slack
+     - Layout
+     - Run
+   * - Hold, FF
+     - +5.6 ps
+     - Commit 737049a
+     - r17
+   * - Setup, SS
+     - +56.1 ps
+     - Commit 737049a
+     - r17
+   * - Hold, FF
+     - +5.8 ps
+     - Commit 3f21a9f
+     - r16
+   * - Setup, SS
+     - +56.5 ps
+     - Commit 3f21a9f
+     - r16
+
+The hold margin left for the chip is therefore +5.6 ps at FF on the layout of
+commit 737049a, until the release run gives its own. The IR drop left to the
+chip is given in section 5.3.
+
+7.2 Figures that rest on typical-only macro views
+-------------------------------------------------
+
+The kit gives both macros a typical view only. Sign-off uses it at every
+corner with twice the derate, 10%, and the figures below are estimates for
+that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Why it is an estimate
+   * - Setup at SS and hold at FF on paths through a macro
+     - The macros' read access (218 ps), setup and hold (50 ps) come from the
+       typical view
+   * - The Liberty models at SS and FF
+     - Their arcs through the macros use the typical view
+   * - Clock arrival at the macros
+     - The macros' clock pins are timed with the typical view
+   * - Power and IR drop (sections 5.2 and 5.3)
+     - The macro power is the specification's estimate, added to views whose
+       power was zeroed
+
+7.3 Known limits of the release
+-------------------------------
+
+The table gives the known limits with the run that measured each. The release
+run's record gives their final state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Figure and cause
+     - Run
+   * - Cold 1:1 fill rate (own goal of 20 cycles a line)
+     - 20.11 cycles a line over 53 lines, from a one-time settling of about
+       six cycles after the reorder buffer first fills. Listed as pending. The
+       specification's fill rate of 8 cycles a line is met
+     - r14
+   * - ``clk`` skew against the tree's bound of 40 ps
+     - 54.9 ps on the layout of r13, 38.2 ps on the layout of r16 (1.8 ps
+       under the bound; the tree builder's own skew varied from 24 to 48 ps
+       between placements)
+     - r13, r15, r16
+   * - Global-route overflow
+     - 1,549 tracks on the layout of r13, none on the layout of r16.
+       Detailed routing ends with no violation on both
+     - r13, r15, r16
+   * - Slew on two hold buffers at SS
+     - 0.424 ns against 0.320 ns on the layout of commit 63bf8b7, repaired by
+       the flow of commit 3f21a9f; no limit broken in r16
+     - r15, r16
+   * - Port buffer on ``trst_n``
+     - The repairs hung the TAP's ``tdo`` register reset pin on ``trst_n``
+       directly in r16; commit 737049a restores the buffer, and r17's
+       electrical check passed
+     - r16, r17
+   * - Hold margin at FF
+     - +5.6 ps (section 7.1)
+     - r17
+   * - Size
+     - 77,445 cells against the estimate of 47,000 (ceiling 94,000), because
+       of the wait store. Moving its selects into the reorder rows is the
+       first area and power recovery to study
+     - r12, r13
+   * - Mutant of the output queue
+     - One survives. It cannot be reached (Adamant-TL1 Specification, section
+       11.4), and the depth check runs only in the script's bench
+     - r13
+   * - Protocol models
+     - Rules R10 to R13 of the wait store were modelled at the same time as
+       their RTL, not before it
+     - 
+   * - DRC
+     - The deck ran on a share of the die's windows
+     - r13
+   * - Scan
+     - Shift is simulated on the final netlist, capture is not, and no test
+       patterns exist (section 6.6)
+     - r13
+   * - Parasitics
+     - The kit holds one extraction model, so one extraction serves every
+       corner
+     - 
+   * - Macro views
+     - Typical only (section 7.2)
      - 
 
-The peak load is a sustained all-hit quad stream with a fill in flight. The
-cell power and the total come from the sign-off power run on that workload and
-are recorded in the run records when the routed design exists.
-
-7 Hand-off views
+8 Hand-off views
 ================
 
-``make`` builds every view below from a clean checkout with the installed
-tools. The table lists them.
+``make views`` builds every view below from the final layout, after the flow,
+from a clean checkout with the installed tools. The table lists them.
 
 .. list-table::
    :header-rows: 1
@@ -232,10 +1072,11 @@ tools. The table lists them.
    * - GDS
      - Merged layout of the block, with cells and macros
    * - LEF abstract
-     - Outline, pins and blockages, with M8 and M9 blocked except the supply
-       straps
+     - Outline, pins and supply straps, with M1 to M9 blocked over the
+       outline (section 1.2)
    * - Liberty
-     - Timing model of the block at the slow and fast corners
+     - Timing model of the block at SS, TT and FF, one session a corner,
+       written without the port driving cell
    * - Netlist
      - Final Verilog netlist with scan chains stitched
    * - SPEF
@@ -243,8 +1084,8 @@ tools. The table lists them.
    * - SDC
      - Constraints for each of the modes ``func``, ``shift`` and ``mbist``
    * - Pin order
-     - South and west edges, as section 2 gives
+     - The Pin order of tl1 (section 2)
    * - Bump map
-     - VDD and VSS bump positions on M9
+     - The Bump map of tl1 (section 5.1)
    * - IR report
      - Static drop per rail at 1.25 times peak power

@@ -9,108 +9,129 @@ filter block in request order. A quad that waits for a line is parked in a
 wait-store entry of its reorder slot, while up to sixteen lines come from L2
 in eight 256-bit beats each. The block is built in ASAP7 for 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C), as one flat level `tl1` with twelve SRAM
-macros and 77,445 cells.
+macros and 77,445 synthesized cells.
 
-![Layout after detailed routing](doc/layout.png)
+![Final layout](doc/layout.png)
 
-The picture shows the routed block of commit d09aba4 without its M8 and M9
-supply straps. Signal wires on M6 and M7 cover most of it, the reorder macros
-among them in a row over the texel pins on the south edge. The banks stand in
-the north-east, and the register port and test pins on the west edge.
+The picture, drawn by `make picture`, shows the final layout of commit
+3f21a9f (run record r16) as placement density, without wires: the reorder
+macros in a row over the texel pins on the south edge with the crossbar's
+write-data regions in their channels, the banks in the north-east, and the
+register port and test pins on the west edge. The global-route congestion
+maps before and after the closure work are `doc/congestion_r13.png` and
+`doc/congestion_r16.png`.
 
 ## Status
 
-The block has been taken from the frozen RTL to a routed, filled GDS at full
-size, and `make signoff` from a clean checkout of commit d09aba4 (record r13
-under `runs/`) ends **SIGNOFF PASS** (28 passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable). The make itself ends with an error,
-because the project's own clock-tree check fails (below). The RTL is frozen at
-42d8d57 with the outline fixed.
+The frozen RTL runs from synthesis to a routed, filled GDS at full size, and
+the closure work of this milestone (records r14 to r17 under `runs/`) brought
+the project's clock-tree check and global routing within their bounds.
 
-Closed:
-- case 1 of the second review (Adamant-TL1 Design Review, row R2-1): waiting
-  quads are parked by reorder slot and the miss queue is counted in lines. The
-  cold 1:1 texture fills a line every 18.62 cycles (69.5 before) against the
-  banks' bound of 20, and a cold 2:1 minified texture one every 8.00 cycles,
-  at an L2 latency of 100 (bench run test=fills);
-- every check of the sign-off command on the final layout, in the functional,
-  scan-shift and BIST modes at SS, TT and FF: the bench and its gate-level runs,
-  coverage, mutants, size, equivalence and the RTL match, structure, crossings,
-  placement, macros, grid, routing, power, IR drop, DRC, LVS, corners,
-  parasitics, slack, clocks, electrical, constraints, exceptions and the goals;
-- RTL freeze, coverage in CI (`make ci` passed through `.ci/run` with an empty
-  HOME on a clean clone of c716ca9 in 34 minutes), and the whole sign-off run
-  by `make signoff` from a clean checkout;
-- the project's own checks of scan shift through all sixteen chains (26,385
-  flops), reset from an unknown state, and the Vt mix;
-- the hand-off views of the final layout, built by the steps of `make views`
-  in the clean checkout after its run: GDS, LEF abstract (276.912 x 187.920 um,
-  1,127 pins), Liberty at the slow, typical and fast corners (one session a
-  corner), netlist, SPEF, SDC by mode, pin order, bump map and the IR report
-  (1.556% VDD, 1.885% VSS at 1.25 times peak), each read back once.
+- **r16**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+  commit 3f21a9f: every check of the sign-off command that had finished at
+  this README's commit passed except one item of the electrical check,
+  `trst_n` reaching a register's reset pin with no buffer between; and the
+  cold 1:1 fill goal fails as listed in `signoff/pending`. So r16 is **not
+  signed off**.
+- **r17**, the same from a clean checkout of commit 737049a, which gives input
+  ports their buffer back after the repairs of global routing: still running
+  at this README's commit. Every check that had finished passed, the
+  electrical check with 19 of 19 items; its verdict can only be SIGNOFF OPEN
+  at best, because the cold 1:1 fill goal stays pending.
 
-Open (the first as the project's own row in `signoff/pending`, the rest as
-weaknesses):
-- the project's clock-tree check fails: `clk` has 54.9 ps of skew over its
-  26,255 registers with extracted parasitics, against the tree's own bound of
-  40 ps (36.2 ps on the earlier, smaller layout). The tree builder reports
-  24 ps and expects routing to add about 25. The earliest registers are a tag
-  line's (338 ps) and the latest the wait store's, 126 behind each clock gate
-  (393 ps). The sign-off command's clock checks, which hold the port registers
-  to their window, pass. Two trials (a bound of 20 ps, and clock wires
-  estimated at M5's resistance) did not lower it;
-- global routing ends 1,549 tracks over the derated capacity, on 1,522 gcell
-  edges through the centre of the die, all with free tracks; detailed routing
-  finishes with no violation;
+No run of this milestone has ended in SIGNOFF PASS; the last one was r13 of
+commit d09aba4, before the fill figures were measured in the steady state.
+
+Closed in this milestone (run records r14 to r16):
+- the project's clock-tree check: clock gates whose registers spread are
+  copied, one copy for each 26 um tile of their registers. `clk` skew with
+  extracted parasitics fell from 54.9 ps (r13) to 38.2 ps at SS against the
+  bound of 40, 29.8 ps at TT and 28.2 ps at FF, and the tree's wire from
+  179 mm to 93 mm (Adamant-TL1 Specification, section 10.4; r15, r16);
+- global-route overflow: 0 tracks in every pass of the closing run's global
+  route, from 1,780 (1,549 after repair) in r13. The copies removed the
+  chains and gated subtrees that crossed the wait store once for each entry;
+  the macro channels are held to 35% density during global placement, the
+  crossbar's write data stands in the channel its macro's pins face, and the
+  placer keeps a margin on routing capacity (section 10.3; r15);
+- the review of the wait-store change, rows WS-1 to WS-5 (Adamant-TL1 Design
+  Review, section 5): the fill figures are measured in the steady state, the
+  specification says that the wait store sets the size and why its selects
+  stay in flops, "outstanding" and "owed" have one meaning each, and the
+  replacement order states its skip rule;
+- a slew limit that hold repair after global routing had broken (0.42 ns at
+  a reorder macro's mask pins against 0.32) is repaired in the flow;
+- the timing triage script (`make triage`), the equivalence target named by
+  its step (`make equiv`), CI in two branches, and the layout picture.
+
+Open:
+- the cold 1:1 fill goal (own, at most 20 cycles a line): 20.11 over the 53
+  lines requested after the reorder buffer first fills, in the row of
+  `signoff/pending`. Fifty lines take 20 cycles and the first three after the
+  buffer fills 22, a one-time settling of about six cycles; the banks are busy
+  in every cycle and P is never idle, and the two bypasses of the full flag
+  that could shorten the settling were wrong or gained nothing (r14). The
+  figure over a window of N lines opened at the first full cycle is about
+  20 + 6/N;
+- r16's electrical item above, fixed in 737049a and awaiting r17's verdict;
+- the clock skew of 38.2 ps at SS leaves 1.8 ps under the bound. The tree
+  builder's own skew varied from 24 to 48 ps between placements of the
+  trials, so a change to placement can push it over (r15);
+- the project's equivalence step proves the placed netlist with each
+  clock-gate copy merged into its gate, after checking every copy against its
+  gate; the sign-off command's own equivalence check passes on the final
+  netlist with the copies in place;
 - one mutant of the output queue survives. It cannot be reached
   (Adamant-TL1 Specification, section 11.4), so no test can catch it; a check
   that the queue never takes a fourth entry stands in the script's bench only,
   because it binds into the RTL;
-- the cold 1:1 stream settles at 20 to 22 cycles a line once the reorder
-  buffer is full; its average is 18.62 on the bench's twenty lines and 19.61 on
-  a sixty-line copy run once outside the cases;
+- no bench case checks the replacement order itself (review row WS-5);
 - the block has 77,445 cells against the estimate of 47,000 (ceiling 94,000),
-  because of the wait store;
+  because of the wait store; moving its selects into the reorder rows is the
+  first recovery to study after the release (review row WS-2);
 - the pipeline model's rules for the wait store (R10 to R13) were modelled at
-  the same time as their RTL, not before it.
+  the same time as their RTL, not before it;
+- the fill-stream run prints the cold figure's miss as a `MISS` line and does
+  not fail on it, since a failing run would stop the mutation and coverage
+  checks; the sign-off goal judges the figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit 42d8d57, with `MISS_DEPTH` at 16 lines owed.
-Synthesis gives 77,445 cells of 13,231.8 um2 (15,155.3 um2 with the flops as
-scan twins) and twelve macros of 7,865.1 um2. At 46% starting utilization and
-1.5:1, long side south, the outline is a core of 272.592 x 183.600 um
-(50,048 um2) in a die of 276.912 x 187.920 um (52,037 um2), and it stays fixed
-from now on. Any later RTL change needs a reason from a report, a review or a
-failing test, stated in its commit. The count is 65% over the estimate of
-47,000 instances and within the ceiling of 94,000. Nearly all of the growth is
-the wait store, whose 16,128 data flops let every one of the 128 reorder slots
-hold a quad that waits for L2 (Adamant-TL1 Specification, section 11.10).
+The RTL is frozen at commit 42d8d57, with `MISS_DEPTH` at 16 lines
+outstanding. Synthesis gives 77,445 cells of 13,231.8 um2 (15,155.3 um2 with
+the flops as scan twins) and twelve macros of 7,865.1 um2. At 46% starting
+utilization and 1.5:1, long side south, the outline is a core of 272.592 x
+183.600 um (50,048 um2) in a die of 276.912 x 187.920 um (52,037 um2), which
+the locked limits now hold as a goal. No RTL change was made in this
+milestone. The count is 65% over the estimate of 47,000 instances and within
+the ceiling of 94,000; nearly all of the growth is the wait store, whose
+16,128 data flops let every one of the 128 reorder slots hold a quad that
+waits for L2 (Adamant-TL1 Specification, section 11.10).
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure
-and the run that measured it. Runs r12 and r13 are recorded under `runs/`; r13
-is the whole sign-off run of commit d09aba4 from a clean checkout.
+The table gives each target against the figure of the closing run, r16:
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 3f21a9f,
+whose figures stand in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, slack at least 0 | +37.5 ps (func and mbist), +840.4 ps (shift) | sign-off timing, r13 |
-| Hold at FF, TT and SS, 8 ps uncertainty | at least 0 | +7.5 ps (FF), +11.2 ps (TT), +16.1 ps (SS) | sign-off timing, r13 |
-| Register port, scan shift and TAP clocks | 100 MHz each | met in every mode | sign-off timing, r13 |
-| Sustained conflict-free hits | at least 1000 quads per 1000 cycles | 1000 | bench run test=hits |
-| Sustained fills | at most 8 cycles a line | 8.00 | bench run test=fills |
-| Hit latency, empty buffer, one to four passes | at most 10 cycles | 10 (7, 8, 9, 10) | bench run test=latency |
-| Cold 2:1 minified fill rate (own goal) | at most 8 cycles a line | 8.00 | bench run test=fills |
-| Cold 1:1 fill rate (own goal, the banks' bound) | at most 20 cycles a line | 18.62 | bench run test=fills |
-| Size | about 47,000 instances, at most 94,000 | 77,445 cells synthesized | sign-off size, r13 |
-| SLVT share | at most 25% of instances | 4.84% of the final netlist (94,230 cells) | `make check-vt`, r13 |
-| Starting utilization, outline | 46%, 1.5:1, long side south | 46.00%, core 272.592 x 183.600 um | floorplan of r13 |
-| Static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the simulated power) | 1.55% VDD, 1.89% VSS (1.24% and 1.51% at the simulated 68.1 mW, an estimate) | sign-off power and ir, r13 |
-| Signal layers, DRC, LVS | M1 to M7, M8 and M9 power, clean | as specified, 0 routing violations, DRC and LVS pass | sign-off routing, drc, lvs, r13 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.76% of branches | sign-off coverage, r13 |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 95%; one equivalent mutant survives | sign-off mutants, r13 |
-| Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r13; `make equiv` on the placed netlist |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, slack at least 0 | +56.5 ps (func), +60.8 ps (mbist), +843.7 ps (shift); r17: +56.1 ps | sign-off slack, r16 |
+| Hold at FF, TT and SS, 8 ps uncertainty | at least 0 | +5.8 ps (FF), +12.3 ps (TT), +17.6 ps (SS); r17: +5.6 ps at FF | sign-off slack, r16 |
+| Register port, scan shift and TAP clocks | 100 MHz each | met in every mode | sign-off slack, r16 |
+| Sustained conflict-free hits | at least 1000 quads per 1000 cycles | 1000 | bench run test=hits, r16 |
+| Sustained fills | at most 8 cycles a line | 8.00 | bench run test=fills, r16 |
+| Hit latency, empty buffer, one to four passes | at most 10 cycles | 10 | bench run test=latency, r16 |
+| Cold 2:1 minified fill rate (own goal), steady state | at most 8 cycles a line | 8.00 over 47 lines | bench run test=fills, r14, r16 |
+| Cold 1:1 fill rate (own goal, the banks' bound), steady state | at most 20 cycles a line | **20.11** over 53 lines, pending | bench run test=fills, r14, r16 |
+| Size | about 47,000 instances, at most 94,000 | 77,445 cells synthesized | sign-off size, r16 |
+| Starting utilization, outline | 46%, 1.5:1, long side south; die 52,037 um2 | 46.00%, core 272.592 x 183.600 um, die 52,037.3 um2 | sign-off size and goals, r16 |
+| Static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the simulated power) | 1.22% VDD, 1.25% VSS at the simulated power, so 1.53% and 1.56% at 1.25 times (estimates, on estimated macro power) | sign-off ir, r16 |
+| Signal layers, routing, DRC, LVS | M1 to M7, M8 and M9 power, clean | as specified, 0 routing violations, DRC and LVS pass | sign-off routing, drc, lvs, r16 |
+| Global-route overflow (own) | none | 0 tracks in every pass (1,549 in r13) | flow of r16 |
+| Clock skew of `clk`, extracted (own) | at most 40 ps | 38.2 ps SS, 29.8 ps TT, 28.2 ps FF (54.9 ps in r13) | own clock check on r16's layout |
+| Coverage | 90% of lines and branches | passed | sign-off coverage, r16 |
+| Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r16; `make equiv` in CI |
 
 Macro timing and the macros' share of power rest on the kit's typical-only
 macro views, and are estimates. The design is a single flat level, so flat
@@ -122,11 +143,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow from synthesis through global placement with its own checks,
-the equivalence proof of the placed netlist against the RTL, the early sign-off
-of the constraints and taps on the placed layout, and the floorplan and scan
-check. Other targets:
+`.ci/run` installs what it uses, checks that the tools are present and runs
+`make ci`. That target runs every check in two branches side by side, with
+no more than ten threads at once. The first branch is the sign-off command's
+lock, design, bench, coverage and mutant checks. The second is synthesis
+through global placement with the flow's own check, then the early sign-off
+run of the constraints and taps on the placed layout; once the first branch
+ends, it adds the equivalence proof of the placed netlist against the RTL and
+the floorplan and scan check. No check is left out. From a clean clone of
+commit 8cd41e2 with an empty build folder and an empty HOME, on the shared
+15-core machine while a sign-off run went on beside it, CI passed in
+16 min 48 s: flow 139 s, sign-off function checks 633 s, early sign-off
+869 s, equivalence 286 s, floorplan check 79 s. Run one after another, the
+same checks had taken 33 min 47 s. Each step's log is in `build/ci`.
+
+Other targets:
 
 | Target | What it does |
 |---|---|
@@ -134,15 +165,19 @@ check. Other targets:
 | `make bench` | Every testbench run in the simulator |
 | `tb/run_bench.sh` | Every testbench run in Verilator, with the output-queue depth check bound into the RTL, which the sign-off command's bench leaves out |
 | `make model` | The Murphi models of the L2 messages and the pipeline (needs the Debian package rumur) |
-| `make checks`, `make checks-bad` | The project's own checks (scan shift, reset from an unknown state, Vt mix, clock trees), and each of them on a bad input |
+| `make equiv` | The equivalence proof of the placed netlist against the RTL, with each clock-gate copy checked against its gate |
+| `make checks`, `make checks-bad` | The project's own checks (scan shift, reset from an unknown state, Vt mix, clock trees), and each of the project's checks on a bad input |
+| `make triage STAGE=cts`, `make triage TRIAGE_SIGNOFF=1` | Worst setup paths at SS and hold paths at FF by start and end unit, with the shares of cell, wire and skew, of a stage or of the last sign-off run |
+| `make picture`, `make congestion-picture` | The layout and the global-route congestion map of a stage, into `build/picture` |
 | `make signoff` | The flow to GDS, the whole sign-off run and the own checks; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make views` | The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode, pin order, bump map, IR report) into `build/views` |
 
 The flow needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, OpenROAD-flow-scripts with its ASAP7 platform, Verilator,
-Yosys, OpenROAD and KLayout, and the sign-off command `signoff`, whose verdict
-is the project's sign-off. `tools/README.rst` says which tool runs each step
-and holds everything that names them. `build/` may be a link to a folder
-elsewhere, since nothing in it is committed.
+Yosys, OpenROAD (for pictures and views) and KLayout, and the sign-off command
+`signoff`, whose verdict is the project's sign-off. `tools/README.rst` says
+which tool runs each step and holds everything that names them. `build/` may
+be a link to a folder elsewhere, since nothing in it is committed.
 
 ## Repository
 
@@ -151,9 +186,9 @@ elsewhere, since nothing in it is committed.
 | `rtl/` | SystemVerilog RTL, one module per file, and behavioural models of the two macros |
 | `tb/` | The self-checking testbench and its run script |
 | `model/` | The Python reference model, the case generator and the Murphi models |
-| `tests/cases/` | Generated test inputs and the planted faults of the own checks |
-| `flow/` | Flow settings, constraints by mode and the floorplan, pin, macro, grid, bump, IR and scan scripts |
+| `tests/cases/` | Generated test inputs and the bad inputs of the project's checks |
+| `flow/` | Flow settings, constraints by mode, hooks, and the floorplan, pin, macro, channel, gate-copy, grid, bump, IR, scan, picture and triage scripts |
 | `signoff/` | The sign-off configuration, the specification's locked limits, the open items and the own checks |
-| `doc/` | The specification, interface, integration notes, protocol models, design review, pin order and bump map |
+| `doc/` | The specification, interface, integration notes, protocol models, design review, pin order, bump map and pictures |
 | `runs/` | The table of runs and a record of each run that decided something |
-| `tools/` | The make include, synthesis script and notes of the tools in use |
+| `tools/` | The make include, synthesis script, equivalence script and notes of the tools in use |
