@@ -24,7 +24,7 @@ maps before and after the closure work are `doc/congestion_r13.png` and
 ## Status
 
 The frozen RTL runs from synthesis to a routed, filled GDS at full size, and
-the closure work of this milestone (records r14 to r17 under `runs/`) brought
+the closure work of this milestone (records r14 to r16 under `runs/`) brought
 the project's clock-tree check and global routing within their bounds.
 
 - **r16**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
