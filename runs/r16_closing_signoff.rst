@@ -17,18 +17,30 @@ not changed) and ran the sign-off command from the start.
 2 Result
 ========
 
-At this record's commit the run had not ended: the mutant, clock, constraint,
-constrained-endpoint, exception and goal checks and the project's own checks
-were still running. The table gives every check that had ended. The verdict
-cannot be SIGNOFF PASS: the electrical check failed on one item, and the cold
-1:1 fill goal fails as listed in ``signoff/pending`` (run record r14).
+The run ended ``SIGNOFF FAIL tl1 (not signed off): 22 passed; failed: clocks,
+electrical, sdc, constrained, exceptions; open: goals; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` after 177 minutes, and it wrote
+its 19 figures to ``runs/signoff.csv``. Two causes:
+
+* electrical failed on one item, ``port_buffers``: ``trst_n`` reached a
+  register's reset pin with no buffer between (below);
+* clocks, sdc, constrained and exceptions ended in ERROR: the functional
+  mode's timing audit at SS "had not finished after 60 minutes". A second
+  whole sign-off run (r17) shared the machine from its second hour, and the
+  audits of r13 had taken about 45 minutes on their own. The command's
+  ``patience`` setting multiplies its time-outs; it was left at 1.
+
+The goals check is open on the cold 1:1 fill figure, 20.11, as listed in
+``signoff/pending`` (run record r14); its other six goals passed, the die
+area of 52,037.3 um2 among them.
 
 ============  ============================================================
 Group         Result
 ============  ============================================================
-project       lock passed; nothing is frozen or rebuilt (not applicable)
-function      design, bench (12 runs), gate-level simulation (24 runs) and
-              coverage passed
+project       lock passed; goals open on the cold fill figure (6 of 7 passed);
+              nothing is frozen or rebuilt (not applicable)
+function      design, bench (12 runs), gate-level simulation (24 runs),
+              coverage and mutants passed
 logic         size (77,445 cells), equivalence, RTL match, structure and
               crossings (14 entries) passed
 layout        placement, macros, grid, routing (no violation), power (72.9 mW
@@ -37,7 +49,8 @@ layout        placement, macros, grid, routing (no violation), power (72.9 mW
 decks         DRC and LVS passed
 timing        corners, parasitics and slack (72 items) passed in all three
               modes; electrical failed 1 of 19 items (``port_buffers``:
-              ``trst_n``)
+              ``trst_n``); clocks, sdc, constrained and exceptions ended in
+              ERROR on the audit's time-out
 ============  ============================================================
 
 The electrical check failed on one item: ``trst_n`` reached the reset pin of
@@ -135,20 +148,23 @@ functional mode.
 4 Own checks
 ============
 
-The project's clock check ran by hand on the run's final layout and
-parasitics, one corner a session, before the run's own checks:
+The project's checks ran after the sign-off command, in the same checkout:
 
-=====  ==========================  ========  ==========  ============
-Clock  Corner                      Skew      Mean        Result
-=====  ==========================  ========  ==========  ============
-clk    SS                          38.2 ps   296.3 ps    PASS (40 ps)
-clk    TT                          29.8 ps   221.8 ps    PASS
-clk    FF                          28.2 ps   180.0 ps    PASS
-=====  ==========================  ========  ==========  ============
+=======================================  ========================================
+Check                                    Result
+=======================================  ========================================
+Scan shift, final netlist                PASS, 16 chains
+Reset from an unknown state, RTL         PASS, every control output known
+Reset from an unknown state, netlist     PASS, on the synthesized netlist
+SLVT share, final netlist                PASS, 1.29% of 97,288 cells (limit 25%)
+Clock trees, extracted parasitics, SS    PASS: clk 26,255 flops, insertion 277.2
+                                         to 315.4 ps, skew 38.2 ps (limit 40);
+                                         reg_clk 2.3 ps; tck 3.7 ps
+=======================================  ========================================
 
-``reg_clk`` and ``tck`` read 2.3 and 3.7 ps at SS. The scan, reset and Vt
-checks run after the sign-off command and had not ended at this record's
-commit. The global route of the run's flow ended with no overflow in every
+The same clock check, run by hand one corner a session on the same layout,
+read 29.8 ps of ``clk`` skew at TT (mean 221.8 ps) and 28.2 ps at FF (mean
+180.0 ps). The global route of the run's flow ended with no overflow in every
 pass, and detailed routing with no violation.
 
 5 Before and after
@@ -167,6 +183,8 @@ Hold buffers (tree, route)        4,033 + 2,519         4,251 + 1,347 + 73
 Power on the workload             68.1 mW               72.9 mW
 IR drop VDD / VSS, simulated      1.24% / 1.51%         1.22% / 1.25%
 Electrical check                  19 of 19              18 of 19
+Sign-off verdict                  PASS                  FAIL (electrical;
+                                                        audit time-outs)
 ================================  ====================  ====================
 
 6 Not checked

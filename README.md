@@ -28,16 +28,21 @@ the closure work of this milestone (records r14 to r16 under `runs/`) brought
 the project's clock-tree check and global routing within their bounds.
 
 - **r16**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-  commit 3f21a9f: every check of the sign-off command that had finished at
-  this README's commit passed except one item of the electrical check,
-  `trst_n` reaching a register's reset pin with no buffer between; and the
-  cold 1:1 fill goal fails as listed in `signoff/pending`. So r16 is **not
-  signed off**.
+  commit 3f21a9f, ended **SIGNOFF FAIL** after 177 minutes: 22 checks passed;
+  the electrical check failed on one item, `trst_n` reaching a register's
+  reset pin with no buffer between; the clock, constraint, constrained and
+  exception checks ended in ERROR because the functional mode's timing audit
+  at SS had not finished within the command's 60 minutes while a second
+  sign-off run shared the machine; and the goals are open on the cold 1:1
+  fill figure, as `signoff/pending` lists. The project's own checks (scan
+  shift, reset from an unknown state, Vt mix, clock trees) all passed.
+  `runs/signoff.csv` holds r16's figures.
 - **r17**, the same from a clean checkout of commit 737049a, which gives input
   ports their buffer back after the repairs of global routing: still running
-  at this README's commit. Every check that had finished passed, the
-  electrical check with 19 of 19 items; its verdict can only be SIGNOFF OPEN
-  at best, because the cold 1:1 fill goal stays pending.
+  at this README's commit, alone on the machine since r16 ended. Every check
+  that had finished passed, the electrical check with 19 of 19 items; its
+  verdict can be SIGNOFF OPEN at best, because the cold 1:1 fill goal stays
+  pending.
 
 No run of this milestone has ended in SIGNOFF PASS; the last one was r13 of
 commit d09aba4, before the fill figures were measured in the steady state.
@@ -74,6 +79,9 @@ Open:
   figure over a window of N lines opened at the first full cycle is about
   20 + 6/N;
 - r16's electrical item above, fixed in 737049a and awaiting r17's verdict;
+- r16's timing audits (clocks, sdc, constrained, exceptions) ran out of the
+  command's time on a shared machine and are unjudged on this layout; r13's
+  passed on the earlier layout;
 - the clock skew of 38.2 ps at SS leaves 1.8 ps under the bound. The tree
   builder's own skew varied from 24 to 48 ps between placements of the
   trials, so a change to placement can push it over (r15);
@@ -131,6 +139,8 @@ whose figures stand in `runs/signoff.csv`.
 | Global-route overflow (own) | none | 0 tracks in every pass (1,549 in r13) | flow of r16 |
 | Clock skew of `clk`, extracted (own) | at most 40 ps | 38.2 ps SS, 29.8 ps TT, 28.2 ps FF (54.9 ps in r13) | own clock check on r16's layout |
 | Coverage | 90% of lines and branches | passed | sign-off coverage, r16 |
+| Mutants | 85% of 30, 70% of 20 in control | passed; one unreachable mutant survives | sign-off mutants, r16 |
+| Own checks: scan shift, reset, Vt mix | all chains, known outputs, SLVT at most 25% | pass; SLVT 1.29% of 97,288 cells | `make checks`, r16 |
 | Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r16; `make equiv` in CI |
 
 Macro timing and the macros' share of power rest on the kit's typical-only
