@@ -5,6 +5,11 @@
 include = ["signoff/tl1.limits.toml", "flow/bump_sources.toml"]
 design  = "design.json"
 
+# Each timing audit at SS takes about 45 minutes on its own at this size, and
+# in run r16, beside a second run, the functional mode's outran the
+# command's 60 minutes. Twice the time-outs leave room on a shared machine.
+patience = 2
+
 # The layout judged: final, or an earlier stage's DEF while working
 # (signoff run ... -D layout=place).
 [vars]
