@@ -19,3 +19,4 @@ r13,signoff,37.5,0.0,7.5,1549,0,24817,94230,d09aba4,r13_clean_signoff.rst
 r14,bench,,,,,,,,adc1300,r14_fill_steady_state.rst
 r15,final,51.3,0.0,,0,0,,,3f21a9f,r15_clock_tree_and_congestion.rst
 r16,signoff,56.5,0.0,5.8,0,0,17535.5,97288,3f21a9f,r16_closing_signoff.rst
+r17,signoff,56.1,0.0,5.6,,,,,737049a,r17_closing_signoff.rst

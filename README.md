@@ -38,11 +38,14 @@ the project's clock-tree check and global routing within their bounds.
   shift, reset from an unknown state, Vt mix, clock trees) all passed.
   `runs/signoff.csv` holds r16's figures.
 - **r17**, the same from a clean checkout of commit 737049a, which gives input
-  ports their buffer back after the repairs of global routing: still running
-  at this README's commit, alone on the machine since r16 ended. Every check
-  that had finished passed, the electrical check with 19 of 19 items; its
-  verdict can be SIGNOFF OPEN at best, because the cold 1:1 fill goal stays
-  pending.
+  ports their buffer back after the repairs of global routing, was cut off
+  about three hours in, when the machine was shut down during the memory-BIST
+  timing audit: it has no verdict. Every check that had finished passed, the
+  electrical check with 19 of 19 items (`runs/r17_closing_signoff.rst`).
+- **r18**, the same from a clean checkout of commit 9bbef97 (r17's design,
+  with the sign-off command's time-outs doubled), is running at this README's
+  commit. Its verdict can be SIGNOFF OPEN at best, because the cold 1:1 fill
+  goal stays pending.
 
 No run of this milestone has ended in SIGNOFF PASS; the last one was r13 of
 commit d09aba4, before the fill figures were measured in the steady state.
@@ -78,7 +81,7 @@ Open:
   that could shorten the settling were wrong or gained nothing (r14). The
   figure over a window of N lines opened at the first full cycle is about
   20 + 6/N;
-- r16's electrical item above, fixed in 737049a and awaiting r17's verdict;
+- r16's electrical item above, fixed in 737049a and awaiting r18's verdict;
 - r16's timing audits (clocks, sdc, constrained, exceptions) ran out of the
   command's time on a shared machine and are unjudged on this layout; r13's
   passed on the earlier layout;
@@ -124,8 +127,8 @@ whose figures stand in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, slack at least 0 | +56.5 ps (func), +60.8 ps (mbist), +843.7 ps (shift); r17: +56.1 ps | sign-off slack, r16 |
-| Hold at FF, TT and SS, 8 ps uncertainty | at least 0 | +5.8 ps (FF), +12.3 ps (TT), +17.6 ps (SS); r17: +5.6 ps at FF | sign-off slack, r16 |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, slack at least 0 | +56.5 ps (func), +60.8 ps (mbist), +843.7 ps (shift); r17 (cut off): +56.1 ps | sign-off slack, r16 |
+| Hold at FF, TT and SS, 8 ps uncertainty | at least 0 | +5.8 ps (FF), +12.3 ps (TT), +17.6 ps (SS); r17 (cut off): +5.6 ps at FF | sign-off slack, r16 |
 | Register port, scan shift and TAP clocks | 100 MHz each | met in every mode | sign-off slack, r16 |
 | Sustained conflict-free hits | at least 1000 quads per 1000 cycles | 1000 | bench run test=hits, r16 |
 | Sustained fills | at most 8 cycles a line | 8.00 | bench run test=fills, r16 |
