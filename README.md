@@ -14,7 +14,7 @@ macros and 77,445 synthesized cells.
 ![Final layout](doc/layout.png)
 
 The picture, drawn by `make picture`, shows the final layout of commit
-3f21a9f (run record r16) as placement density, without wires: the reorder
+9bbef97 (run record r18) as placement density, without wires: the reorder
 macros in a row over the texel pins on the south edge with the crossbar's
 write-data regions in their channels, the banks in the north-east, and the
 register port and test pins on the west edge. The global-route congestion
@@ -24,7 +24,7 @@ maps before and after the closure work are `doc/congestion_r13.png` and
 ## Status
 
 The frozen RTL runs from synthesis to a routed, filled GDS at full size, and
-the closure work of this milestone (records r14 to r16 under `runs/`) brought
+the closure work of this milestone (records r14 to r18 under `runs/`) brought
 the project's clock-tree check and global routing within their bounds.
 
 - **r16**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
@@ -36,28 +36,32 @@ the project's clock-tree check and global routing within their bounds.
   sign-off run shared the machine; and the goals are open on the cold 1:1
   fill figure, as `signoff/pending` lists. The project's own checks (scan
   shift, reset from an unknown state, Vt mix, clock trees) all passed.
-  `runs/signoff.csv` holds r16's figures.
 - **r17**, the same from a clean checkout of commit 737049a, which gives input
   ports their buffer back after the repairs of global routing, was cut off
   about three hours in, when the machine was shut down during the memory-BIST
   timing audit: it has no verdict. Every check that had finished passed, the
   electrical check with 19 of 19 items (`runs/r17_closing_signoff.rst`).
 - **r18**, the same from a clean checkout of commit 9bbef97 (r17's design,
-  with the sign-off command's time-outs doubled), is running at this README's
-  commit. Its verdict can be SIGNOFF OPEN at best, because the cold 1:1 fill
-  goal stays pending.
+  with the sign-off command's time-outs doubled), ended **SIGNOFF OPEN**
+  after 186 minutes: 27 checks passed, and the goals check is open on the cold
+  1:1 fill figure alone, the one row of `signoff/pending`. The project's own
+  checks (scan shift, reset from an unknown state, Vt mix, clock trees) all
+  passed, `clk` skew 38.3 ps at SS against 40. Global routing ended with no
+  overflow and detailed routing with no violation. `runs/signoff.csv` holds
+  r18's figures (`runs/r18_closing_signoff.rst`).
 
 No run of this milestone has ended in SIGNOFF PASS; the last one was r13 of
 commit d09aba4, before the fill figures were measured in the steady state.
 
-Closed in this milestone (run records r14 to r16):
+Closed in this milestone (run records r14 to r18):
 - the project's clock-tree check: clock gates whose registers spread are
   copied, one copy for each 26 um tile of their registers. `clk` skew with
-  extracted parasitics fell from 54.9 ps (r13) to 38.2 ps at SS against the
-  bound of 40, 29.8 ps at TT and 28.2 ps at FF, and the tree's wire from
-  179 mm to 93 mm (Adamant-TL1 Specification, section 10.4; r15, r16);
-- global-route overflow: 0 tracks in every pass of the closing run's global
-  route, from 1,780 (1,549 after repair) in r13. The copies removed the
+  extracted parasitics fell from 54.9 ps (r13) to 38.3 ps at SS against the
+  bound of 40, 29.7 ps at TT and 28.1 ps at FF, and the tree's wire from
+  179 mm to 93 mm (Adamant-TL1 Specification, section 10.4; r15, r16, r18);
+- global-route overflow: 0 tracks at the end of the closing run's global
+  route (the router's first routes overflow and its congestion iterations
+  clear them; r18), from 1,780 (1,549 after repair) in r13. The copies removed the
   chains and gated subtrees that crossed the wait store once for each entry;
   the macro channels are held to 35% density during global placement, the
   crossbar's write data stands in the channel its macro's pins face, and the
@@ -81,11 +85,7 @@ Open:
   that could shorten the settling were wrong or gained nothing (r14). The
   figure over a window of N lines opened at the first full cycle is about
   20 + 6/N;
-- r16's electrical item above, fixed in 737049a and awaiting r18's verdict;
-- r16's timing audits (clocks, sdc, constrained, exceptions) ran out of the
-  command's time on a shared machine and are unjudged on this layout; r13's
-  passed on the earlier layout;
-- the clock skew of 38.2 ps at SS leaves 1.8 ps under the bound. The tree
+- the clock skew of 38.3 ps at SS (r18) leaves 1.7 ps under the bound. The tree
   builder's own skew varied from 24 to 48 ps between placements of the
   trials, so a change to placement can push it over (r15);
 - the project's equivalence step proves the placed netlist with each
@@ -121,30 +121,30 @@ waits for L2 (Adamant-TL1 Specification, section 11.10).
 
 ## Targets and results
 
-The table gives each target against the figure of the closing run, r16:
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 3f21a9f,
+The table gives each target against the figure of the closing run, r18:
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 9bbef97,
 whose figures stand in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, slack at least 0 | +56.5 ps (func), +60.8 ps (mbist), +843.7 ps (shift); r17 (cut off): +56.1 ps | sign-off slack, r16 |
-| Hold at FF, TT and SS, 8 ps uncertainty | at least 0 | +5.8 ps (FF), +12.3 ps (TT), +17.6 ps (SS); r17 (cut off): +5.6 ps at FF | sign-off slack, r16 |
-| Register port, scan shift and TAP clocks | 100 MHz each | met in every mode | sign-off slack, r16 |
-| Sustained conflict-free hits | at least 1000 quads per 1000 cycles | 1000 | bench run test=hits, r16 |
-| Sustained fills | at most 8 cycles a line | 8.00 | bench run test=fills, r16 |
-| Hit latency, empty buffer, one to four passes | at most 10 cycles | 10 | bench run test=latency, r16 |
-| Cold 2:1 minified fill rate (own goal), steady state | at most 8 cycles a line | 8.00 over 47 lines | bench run test=fills, r14, r16 |
-| Cold 1:1 fill rate (own goal, the banks' bound), steady state | at most 20 cycles a line | **20.11** over 53 lines, pending | bench run test=fills, r14, r16 |
-| Size | about 47,000 instances, at most 94,000 | 77,445 cells synthesized | sign-off size, r16 |
-| Starting utilization, outline | 46%, 1.5:1, long side south; die 52,037 um2 | 46.00%, core 272.592 x 183.600 um, die 52,037.3 um2 | sign-off size and goals, r16 |
-| Static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the simulated power) | 1.22% VDD, 1.25% VSS at the simulated power, so 1.53% and 1.56% at 1.25 times (estimates, on estimated macro power) | sign-off ir, r16 |
-| Signal layers, routing, DRC, LVS | M1 to M7, M8 and M9 power, clean | as specified, 0 routing violations, DRC and LVS pass | sign-off routing, drc, lvs, r16 |
-| Global-route overflow (own) | none | 0 tracks in every pass (1,549 in r13) | flow of r16 |
-| Clock skew of `clk`, extracted (own) | at most 40 ps | 38.2 ps SS, 29.8 ps TT, 28.2 ps FF (54.9 ps in r13) | own clock check on r16's layout |
-| Coverage | 90% of lines and branches | passed | sign-off coverage, r16 |
-| Mutants | 85% of 30, 70% of 20 in control | passed; one unreachable mutant survives | sign-off mutants, r16 |
-| Own checks: scan shift, reset, Vt mix | all chains, known outputs, SLVT at most 25% | pass; SLVT 1.29% of 97,288 cells | `make checks`, r16 |
-| Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r16; `make equiv` in CI |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, slack at least 0 | +56.1 ps (func), +60.5 ps (mbist), +4567.7 ps (shift, `clk` at 100 MHz) | sign-off slack, r18 |
+| Hold at FF, TT and SS, 8 ps uncertainty | at least 0 | +5.6 ps (FF), +12.4 ps (TT), +17.8 ps (SS) | sign-off slack, r18 |
+| Register port, scan shift and TAP clocks | 100 MHz each | met in every mode | sign-off slack, r18 |
+| Sustained conflict-free hits | at least 1000 quads per 1000 cycles | 1000 | bench run test=hits, r18 |
+| Sustained fills | at most 8 cycles a line | 8.00 | bench run test=fills, r18 |
+| Hit latency, empty buffer, one to four passes | at most 10 cycles | 10 | bench run test=latency, r18 |
+| Cold 2:1 minified fill rate (own goal), steady state | at most 8 cycles a line | 8.00 over 47 lines | bench run test=fills, r14, r18 |
+| Cold 1:1 fill rate (own goal, the banks' bound), steady state | at most 20 cycles a line | **20.11** over 53 lines, pending | bench run test=fills, r14, r18 |
+| Size | about 47,000 instances, at most 94,000 | 77,445 cells synthesized | sign-off size, r18 |
+| Starting utilization, outline | 46%, 1.5:1, long side south; die 52,037 um2 | 46.00%, core 272.592 x 183.600 um, die 52,037.3 um2 | sign-off size and goals, r18 |
+| Static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the simulated power) | 1.21% VDD, 1.25% VSS at the simulated power, so 1.52% and 1.56% at 1.25 times (estimates, on estimated macro power) | sign-off ir, r18 |
+| Signal layers, routing, DRC, LVS | M1 to M7, M8 and M9 power, clean | as specified, 0 routing violations, DRC and LVS pass | sign-off routing, drc, lvs, r18 |
+| Global-route overflow (own) | none | 0 tracks at the end of global routing (1,549 in r13) | flow of r18 |
+| Clock skew of `clk`, extracted (own) | at most 40 ps | 38.3 ps SS, 29.7 ps TT, 28.1 ps FF (54.9 ps in r13) | own clock check on r18's layout |
+| Coverage | 90% of lines and branches | passed | sign-off coverage, r18 |
+| Mutants | 85% of 30, 70% of 20 in control | passed; one unreachable mutant survives | sign-off mutants, r18 |
+| Own checks: scan shift, reset, Vt mix | all chains, known outputs, SLVT at most 25% | pass; SLVT 1.29% of 97,289 cells | `make checks`, r18 |
+| Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r18; `make equiv` in CI |
 
 Macro timing and the macros' share of power rest on the kit's typical-only
 macro views, and are estimates. The design is a single flat level, so flat
