@@ -342,10 +342,10 @@ Insertion delay is the arrival of the clock edge at the register clock pins,
 from the clock pin driven by the constraints' port driver, with the parasitics
 extracted from the routed layout. The project's clock-tree check measures it
 for each clock, and its bound on skew is 40 ps. The table gives its figures on
-the layout of commit 3f21a9f, the layout of run record r16, at each corner
+the layout of commit 9bbef97, the layout of run record r18, at each corner
 (``CLOCK_CORNER`` set to SS, TT and FF, one session a corner). The twelve
-macros' clock pins lie within the registers' range at every corner: 284.0 to
-295.2 ps at SS, 208.3 to 223.9 ps at TT and 165.9 to 183.9 ps at FF.
+macros' clock pins lie within the registers' range at every corner: 284.7 to
+295.5 ps at SS, 208.7 to 224.1 ps at TT and 166.3 to 184.1 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -359,58 +359,58 @@ macros' clock pins lie within the registers' range at every corner: 284.0 to
      - Run
    * - ``clk``
      - SS
-     - 277.2 to 315.4
-     - 296.3
-     - 38.2
-     - r16, own clock check
+     - 277.6 to 315.9
+     - 296.6
+     - 38.3
+     - r18, own clock check
    * - ``reg_clk``
      - SS
-     - 89.0 to 91.4
-     - 90.6
-     - 2.3
-     - r16, own clock check
+     - 89.4 to 91.5
+     - 90.8
+     - 2.1
+     - r18, own clock check
    * - ``tck``
      - SS
      - 119.9 to 123.6
      - 122.8
-     - 3.7
-     - r16, own clock check
+     - 3.8
+     - r18, own clock check
    * - ``clk``
      - TT
-     - 203.9 to 233.7
-     - 221.8
-     - 29.8
-     - r16, own clock check
+     - 204.4 to 234.0
+     - 222.0
+     - 29.7
+     - r18, own clock check
    * - ``reg_clk``
      - TT
-     - 65.8 to 67.3
-     - 66.5
-     - 1.6
-     - r16, own clock check
+     - 66.0 to 67.4
+     - 66.7
+     - 1.4
+     - r18, own clock check
    * - ``tck``
      - TT
-     - 86.4 to 90.2
+     - 86.4 to 90.3
      - 89.4
-     - 3.8
-     - r16, own clock check
+     - 3.9
+     - r18, own clock check
    * - ``clk``
      - FF
-     - 162.1 to 190.3
-     - 180.0
-     - 28.2
-     - r16, own clock check
+     - 162.4 to 190.5
+     - 180.2
+     - 28.1
+     - r18, own clock check
    * - ``reg_clk``
      - FF
-     - 52.3 to 54.0
-     - 53.2
-     - 1.7
-     - r16, own clock check
+     - 52.4 to 54.3
+     - 53.3
+     - 1.9
+     - r18, own clock check
    * - ``tck``
      - FF
      - 66.9 to 71.1
      - 70.2
-     - 4.1
-     - r16, own clock check
+     - 4.2
+     - r18, own clock check
 
 On the layout of run record r13 the same check read 338.4 to 393.3 ps on
 ``clk``, 54.9 ps of skew, which the clock-gate copies of the present flow
@@ -601,10 +601,9 @@ The specification's limit is 3% static drop per rail at 1.25 times the peak
 power. Drops in the package, the chip's bump supply and the block add, so the
 3% is shared out between the levels. The block's own drop is measured from its
 bumps down to the cells, and the rest of the 3% is left to the chip. The table
-gives the figures of the layout of run record r16 (commit 3f21a9f), scaled
+gives the figures of the layout of run record r18 (commit 9bbef97), scaled
 from the simulated power to 1.25 times, as static drop scales with current.
-They rest on the estimated macro powers, and the release run's figures will
-replace them.
+They rest on the estimated macro powers.
 
 .. list-table::
    :header-rows: 1
@@ -617,17 +616,17 @@ replace them.
      - Left to the chip
      - Run
    * - VDD
-     - 1.22%
-     - 1.53%
+     - 1.21%
+     - 1.52%
      - 3%
-     - 1.47%
-     - r16
+     - 1.48%
+     - r18
    * - VSS
      - 1.25%
      - 1.56%
      - 3%
      - 1.44%
-     - r16
+     - r18
 
 The block's share of the drop is divided among its layers as the Adamant-TL1
 Specification, section 12.2, gives. The grid is the same at final route as at
@@ -934,8 +933,8 @@ The block meets hold on every port with a minimum outside delay of 0, under
 than the block's mean, or whose own hold requirement exceeds 0, takes from the
 hold slack that the block leaves, beyond the 8 ps that the block already
 allows for. The table gives the worst slack over all paths and modes from
-the whole sign-off runs of the closing layouts. The release run's figures
-will replace these.
+the whole sign-off runs of the closing layouts; r18 is the layout of the
+release.
 
 .. list-table::
    :header-rows: 1
@@ -947,12 +946,12 @@ will replace these.
      - Run
    * - Hold, FF
      - +5.6 ps
-     - Commit 737049a
-     - r17
+     - Commit 9bbef97
+     - r18
    * - Setup, SS
      - +56.1 ps
-     - Commit 737049a
-     - r17
+     - Commit 9bbef97
+     - r18
    * - Hold, FF
      - +5.8 ps
      - Commit 3f21a9f
@@ -963,7 +962,7 @@ will replace these.
      - r16
 
 The hold margin left for the chip is therefore +5.6 ps at FF on the layout of
-commit 737049a, until the release run gives its own. The IR drop left to the
+the release (commit 9bbef97, r18; r17's cut-off run of 737049a read the same). The IR drop left to the
 chip is given in section 5.3.
 
 7.2 Figures that rest on typical-only macro views
@@ -993,8 +992,7 @@ that reason.
 7.3 Known limits of the release
 -------------------------------
 
-The table gives the known limits with the run that measured each. The release
-run's record gives their final state.
+The table gives the known limits with the run that measured each.
 
 .. list-table::
    :header-rows: 1
@@ -1009,26 +1007,27 @@ run's record gives their final state.
        specification's fill rate of 8 cycles a line is met
      - r14
    * - ``clk`` skew against the tree's bound of 40 ps
-     - 54.9 ps on the layout of r13, 38.2 ps on the layout of r16 (1.8 ps
+     - 54.9 ps on the layout of r13, 38.3 ps on the layout of r18 (1.7 ps
        under the bound; the tree builder's own skew varied from 24 to 48 ps
        between placements)
-     - r13, r15, r16
+     - r13, r15, r18
    * - Global-route overflow
-     - 1,549 tracks on the layout of r13, none on the layout of r16.
-       Detailed routing ends with no violation on both
-     - r13, r15, r16
+     - 1,549 tracks on the layout of r13, none at the end of global routing
+       on the layout of r18. Detailed routing ends with no violation on
+       both
+     - r13, r15, r18
    * - Slew on two hold buffers at SS
      - 0.424 ns against 0.320 ns on the layout of commit 63bf8b7, repaired by
-       the flow of commit 3f21a9f; no limit broken in r16
-     - r15, r16
+       the flow of commit 3f21a9f; no limit broken in r16 or r18
+     - r15, r16, r18
    * - Port buffer on ``trst_n``
      - The repairs hung the TAP's ``tdo`` register reset pin on ``trst_n``
-       directly in r16; commit 737049a restores the buffer, and r17's
+       directly in r16; commit 737049a restores the buffer, and r18's
        electrical check passed
-     - r16, r17
+     - r16, r18
    * - Hold margin at FF
      - +5.6 ps (section 7.1)
-     - r17
+     - r18
    * - Size
      - 77,445 cells against the estimate of 47,000 (ceiling 94,000), because
        of the wait store. Moving its selects into the reorder rows is the
@@ -1061,31 +1060,215 @@ run's record gives their final state.
 ================
 
 ``make views`` builds every view below from the final layout, after the flow,
-from a clean checkout with the installed tools. The table lists them.
+from a clean checkout with the installed tools, and reads each view back once.
+The Pin order of tl1 and the Bump map of tl1 are generated again by make, each
+naming its generator, and must equal the committed documents. No other view is
+committed. The views are written with a README that lists every file with its
+checksum and the result of each read-back. The table lists the views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 44 40
 
    * - View
      - Content
+     - Read back
    * - GDS
-     - Merged layout of the block, with cells and macros
+     - Merged layout of the block. The kit ships no layout for its two SRAM
+       macros, so their cells are empty
+     - Top cell, outline, every component and pin label of the final layout
    * - LEF abstract
      - Outline, pins and supply straps, with M1 to M9 blocked over the
        outline (section 1.2)
+     - Outline, class, pins and their edges, supply layers, obstructions
    * - Liberty
-     - Timing model of the block at SS, TT and FF, one session a corner,
-       written without the port driving cell
+     - Timing model of the functional mode at SS, TT and FF, one session a
+       corner, written without the port driving cell
+     - Pins against the netlist's ports, and arcs against the block's own
+       timing (section 8.1)
    * - Netlist
      - Final Verilog netlist with scan chains stitched
+     - Linked with the TT parasitics, every loaded driver annotated
    * - SPEF
-     - Parasitics extracted from the final layout
+     - Parasitics extracted from the final layout with the kit's rules and
+       cut resistances, one file for each of SS, TT and FF. The rules hold one
+       RC model, so the three files hold the same extraction, and each says
+       so in its first lines
+     - The three files hold one extraction, and each is read in the timing
+       of its corner
    * - SDC
-     - Constraints for each of the modes ``func``, ``shift`` and ``mbist``
+     - Constraints of the modes ``func``, ``shift`` and ``mbist``, each as
+       one file
+     - Read on the final netlist: the three clocks, the levels of the mode
+       pins, a budget on every other port
    * - Pin order
      - The Pin order of tl1 (section 2)
+     - Equal to the committed document, every pin centre on the abstract's
    * - Bump map
      - The Bump map of tl1 (section 5.1)
+     - Equal to the committed document, drawn for the abstract's die
    * - IR report
-     - Static drop per rail at 1.25 times peak power
+     - Static drop per rail at 1.25 times peak power, from the sign-off run
+       of the same layout
+     - Both rails, their scaling and verdict, the layout's checksum
+
+The SDC files source the sign-off command's helper for the mean clock arrival
+from its installed place, so they are read where that command is installed.
+
+The parasitics are extracted by the place-and-route tool. On the final layout
+of run r18 (commit 9bbef97) they hold 159.1 pF in all, 10% more than the
+sign-off command's own extraction of the same layout (144.7 pF), with a total
+resistance within 2% of it. Timing taken with these views was not compared
+with the sign-off timing of the same layout.
+
+8.1 Timing model against the block
+----------------------------------
+
+The model of each corner was compared with the block's own flat timing, taken
+with OpenSTA on the final netlist with the same parasitics and the functional
+constraints less the port driving cell, one corner a session. Clock and data
+ports are ideal, since the model's arcs are read at zero transition, and every
+output carries 5 fF. The model's setup and hold arcs carry the constraints'
+on-chip variation derates. Its clock to output and clock tree arcs carry none,
+so that the chip's own derates apply to them as to any cell, and they are
+compared after the derates of 1.05 (late) and 0.95 (early). An arc fails the
+check when it is more than 2 ps easier than the block, or more than 10 ps
+harder. The table gives the largest difference of each kind on the final layout
+of run r18 (commit 9bbef97). A positive difference is a larger requirement or a
+later output in the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 12 12 28
+
+   * - Arcs
+     - Count
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Port
+   * - Setup
+     - 990
+     - +6.59
+     - +6.87
+     - +5.73
+     - ``tex_ready``, falling
+   * - Hold
+     - 990
+     - +8.43
+     - +6.06
+     - +4.54
+     - ``tdi``, falling
+   * - Clock to output, late
+     - 1,244
+     - -4.73
+     - -2.91
+     - -1.25
+     - ``tex_valid``, falling
+   * - Clock to output, early
+     - 1,244
+     - +2.35
+     - +1.16
+     - +0.89
+     - ``fill_ready``, rising
+   * - Earliest ``clk`` insertion
+     - 
+     - -0.02
+     - +0.05
+     - +0.06
+     - 
+   * - Latest ``clk`` insertion
+     - 
+     - 0.00
+     - 0.00
+     - +0.40
+     - 
+   * - Result
+     - 
+     - Fail, 3 arcs
+     - Fail, 1 arc
+     - Pass
+     - 
+
+Nearly every arc lies within 0.5 ps of the block. The larger differences fall
+on ports whose paths fan out through several gates (``tex_ready``, ``tdi``,
+``tms``, ``fill_valid``, ``miss_ready``) and on the outputs that the internal
+reset gates (``tex_valid``, ``fill_ready``). The model is written by the timer
+of the place-and-route tool, whose own flat timing of these ports agrees with
+the model within 0.3 ps. OpenSTA, the sign-off timer, gives these paths other
+delays, and at ``tex_ready`` and ``tdi`` another worst transition at the
+register. Where the model is harder than the block, it only takes margin from
+the chip. Where it is easier, the check fails: at SS by 4.73 ps on the falling
+and 2.32 ps on the rising late output of ``tex_valid``, and by 2.35 ps on the
+rising early output of ``fill_ready``, and at TT by 2.91 ps on the falling late
+output of ``tex_valid``. The chip must allow these amounts on the two ports.
+The ``reg_clk`` and ``tck`` insertion arcs lie within 0.05 ps of the block.
+
+The model gives the clock tree's spread but not its mean. The table gives the
+insertion of ``clk`` at the registers in the same sessions, with the derates,
+against the model's clock tree arcs and the midpoint of their range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 18 18 18
+
+   * - Corner
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Model range (ps)
+     - Model midpoint (ps)
+   * - SS
+     - 259.10
+     - 221.45
+     - 300.24
+     - 221.43 to 300.24
+     - 260.83
+   * - TT
+     - 195.75
+     - 165.76
+     - 223.73
+     - 165.81 to 223.72
+     - 194.77
+   * - FF
+     - 160.36
+     - 134.99
+     - 183.11
+     - 135.05 to 183.51
+     - 159.28
+
+The port budgets count from the mean arrival (section 4.3), which the chip takes
+from the block's timing, not from the midpoint of the model's range.
+
+8.2 Using the model
+-------------------
+
+The chip must account for the differences below, each seen on the final layout
+of run r18 at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Difference and what the chip does
+   * - Output load
+     - The model gives the block's own wire on each output as the pin's
+       capacitance, and its clock to output arcs count that wire in the load.
+       OpenSTA and the place-and-route tool leave an output pin's capacitance
+       out of the net's load, so the chip adds it to each output net. Without
+       it the outputs read early, by up to 21.8 ps (``miss_valid``) and 13.1 ps
+       (``req_ready``) on the functional ports, and by up to 123.7 ps on
+       ``scan_out[8]``, whose chain ends far from its pin
+   * - ``rst_n`` and ``reg_rst_n``
+     - The block bounds the assertion paths to one period of the domain's
+       clock with the clock latency ignored, which a Liberty arc cannot carry.
+       The model holds their recovery checks as setup arcs instead (-123.95 ps
+       to ``clk`` and -60.09 ps to ``reg_clk``), and the chip times both pins
+       by its own reset constraints
+   * - Mode pins
+     - ``scan_mode``, ``scan_en`` and ``mbist_mode`` are constant in the
+       functional mode and have no arcs
+   * - Other modes
+     - The models hold the functional mode only. Shift and BIST are timed
+       with the block's own constraints and parasitics

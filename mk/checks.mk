@@ -71,4 +71,9 @@ checks-bad:
 	grep 'has ENA from en_b' $(CHECKS_BUILD)/gate_copy_bad.log
 	! $(PYTHON) flow/scripts/timing_triage.py --hold tests/cases/timing_triage_bad.rpt > $(CHECKS_BUILD)/triage_bad.log 2>&1
 	grep 'timing_triage: FAIL: tests/cases/timing_triage_bad.rpt:23:' $(CHECKS_BUILD)/triage_bad.log
+	mkdir -p $(CHECKS_BUILD)
+	! $(PYTHON) flow/views/compare_model.py --corner slow --liberty tests/cases/model_arcs_bad.lib \
+	  --flat tests/cases/model_arcs_flat.tsv --sdc flow/constraints/tl1_clocks.sdc > $(CHECKS_BUILD)/model_arcs_bad.log 2>&1
+	grep 'FAIL req_valid: setup from clk rise (rise) is 90.30 ps' $(CHECKS_BUILD)/model_arcs_bad.log
+	grep 'FAIL port tex_ready has no arc in the model' $(CHECKS_BUILD)/model_arcs_bad.log
 	@echo "checks-bad: every check failed on its bad input"

@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile after tools/flow.mk. Every view is built from
-# build/flow and written to build/views; each is then read back once.
+# build/flow and written to build/views; each is then read back once. The pin
+# order and the bump map are regenerated into doc/, where they are committed.
 
 VIEWS        := build/views
 VIEW_LOGS    := $(VIEWS)/logs
@@ -13,6 +14,7 @@ VIEW_NETLIST := build/flow/tl1_final.v
 VIEW_GDS     := build/flow/orfs/results/asap7/tl1/base/6_final.gds
 VIEW_MODES   := func shift mbist
 VIEW_CORNERS := slow typ fast
+VIEW_DOCS    := doc/pin_order.csv doc/bump_map.txt
 VIEW_THREADS ?= 3
 
 # The sign-off run of the final layout, or else that of its layout checks
@@ -26,40 +28,67 @@ VIEW_LIBS_slow  = $(call platform,WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 VIEW_LIBS_typ   = $(call platform,TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 VIEW_LIBS_fast  = $(call platform,BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# $(call corner_libs,CORNER) in a recipe's shell loop
+corner_libs = $$(case $(1) in slow) echo "$(VIEW_LIBS_slow)";; typ) echo "$(VIEW_LIBS_typ)";; fast) echo "$(VIEW_LIBS_fast)";; esac)
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
 
-.PHONY: views view-files view-abstract view-models view-ir view-checks
+.PHONY: views view-documents view-files view-abstract view-models view-timing view-ir view-checks
 views: final
-	$(MAKE) --no-print-directory view-files view-abstract view-models view-ir
+	$(MAKE) --no-print-directory view-documents
+	$(MAKE) --no-print-directory view-files view-abstract view-models view-timing view-ir
 	$(MAKE) --no-print-directory view-checks
+
+# The pin order and bump map, written afresh from the floorplan by their own
+# targets, so that the committed documents can be compared with them.
+view-documents: pin-order bumps
 
 view-files:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEW_LOGS) $(VIEW_WORK)
 	cp $(VIEW_GDS) $(VIEWS)/tl1.gds
 	cp $(VIEW_NETLIST) $(VIEWS)/tl1.v
-	cp doc/pin_order.csv doc/bump_map.txt $(VIEWS)/
+	cp $(VIEW_DOCS) $(VIEWS)/
 	for mode in $(VIEW_MODES); do \
 	  $(PYTHON) flow/views/sdc_copy.py flow/constraints/tl1_$$mode.sdc -o $(VIEWS)/tl1_$$mode.sdc; \
 	done
 	$(PYTHON) flow/views/sdc_copy.py flow/constraints/tl1_func.sdc --drop set_driving_cell -o $(VIEW_WORK)/tl1_model.sdc
 
+# The kit's extraction rules hold a single RC model, so one extraction is
+# written for every corner, each file with a note that says so.
 view-abstract:
 	VIEW_THREADS=$(VIEW_THREADS) VIEW_LEFS='$(VIEW_LEFS)' VIEW_DEF=$(VIEW_DEF) \
-	VIEW_RC_RULES=$(call platform,RCX_RULES) VIEW_LEF=$(VIEWS)/tl1.lef VIEW_SPEF=$(VIEWS)/tl1.spef \
+	VIEW_RC_RULES=$(call platform,RCX_RULES) VIEW_RC_SETTINGS=$(call platform,SET_RC_TCL) \
+	VIEW_LEF=$(VIEWS)/tl1.lef VIEW_SPEF=$(VIEW_WORK)/tl1_extracted.spef \
 	  $(PNR_RUN) flow/views/abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1
+	for corner in $(VIEW_CORNERS); do \
+	  { echo "// Parasitics of tl1 for the $$corner corner, extracted from $(VIEW_DEF)."; \
+	    echo "// The kit's extraction rules hold one RC model, so the files of the slow, typ"; \
+	    echo "// and fast corners hold the same extraction and differ only in these lines."; \
+	    cat $(VIEW_WORK)/tl1_extracted.spef; } > $(VIEWS)/tl1_$$corner.spef; \
+	done
+	rm $(VIEW_WORK)/tl1_extracted.spef
 
 # One session a corner
 view-models:
 	for corner in $(VIEW_CORNERS); do \
-	  libs="$(VIEW_LIBS_slow)"; \
-	  [ $$corner = typ ] && libs="$(VIEW_LIBS_typ)"; \
-	  [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
-	  VIEW_THREADS=$(VIEW_THREADS) VIEW_LIBS="$$libs" VIEW_NETLIST=$(VIEW_NETLIST) VIEW_SPEF=$(VIEWS)/tl1.spef \
-	  VIEW_SDC=$(VIEW_WORK)/tl1_model.sdc VIEW_CORNER=$$corner VIEW_LIBERTY=$(VIEWS)/tl1_$$corner.lib \
-	    $(PNR_RUN) flow/views/timing_model.tcl > $(VIEW_LOGS)/timing_model_$$corner.log 2>&1; \
+	  VIEW_THREADS=$(VIEW_THREADS) VIEW_LIBS="$(call corner_libs,$$corner)" VIEW_NETLIST=$(VIEW_NETLIST) \
+	  VIEW_SPEF=$(VIEWS)/tl1_$$corner.spef VIEW_SDC=$(VIEW_WORK)/tl1_model.sdc VIEW_CORNER=$$corner \
+	  VIEW_LIBERTY=$(VIEWS)/tl1_$$corner.lib \
+	    $(PNR_RUN) flow/views/timing_model.tcl > $(VIEW_LOGS)/timing_model_$$corner.log 2>&1 \
+	    || { tail -3 $(VIEW_LOGS)/timing_model_$$corner.log; exit 1; }; \
+	done
+
+# The block's own timing at its ports, from the same netlist, parasitics and
+# constraints as the model, one session a corner
+view-timing:
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_LIBS="$(call corner_libs,$$corner)" VIEW_NETLIST=$(VIEWS)/tl1.v VIEW_SPEF=$(VIEWS)/tl1_$$corner.spef \
+	  VIEW_SDC=$(VIEW_WORK)/tl1_model.sdc VIEW_CORNER=$$corner VIEW_FLAT=$(VIEW_WORK)/flat_$$corner.tsv \
+	    sta -no_splash -threads $(VIEW_THREADS) -exit flow/views/port_timing.tcl > $(VIEW_LOGS)/port_timing_$$corner.log 2>&1 \
+	    || { tail -3 $(VIEW_LOGS)/port_timing_$$corner.log; exit 1; }; \
 	done
 
 view-ir:
@@ -69,18 +98,42 @@ view-ir:
 # Checks
 # -----------------------------------------------------------------------------
 
-# Every check runs, and any failure fails the target.
+# Every check runs, and any failure fails the target. Each read-back prints
+# its VIEW CHECK lines, which also go into the views' README.
 view-checks:
 	@status=0; \
 	VIEW_TECH_LEF=$(call platform,TECH_LEF) VIEW_LEF=$(VIEWS)/tl1.lef VIEW_DEF=$(VIEW_DEF) \
 	VIEW_PIN_ORDER=$(VIEWS)/pin_order.csv VIEW_BUMP_MAP=$(VIEWS)/bump_map.txt \
 	  openroad -no_splash -exit flow/views/check_abstract.tcl > $(VIEW_LOGS)/check_abstract.log 2>&1 || status=1; \
-	VIEW_LIBS='$(VIEW_LIBS_typ)' VIEW_NETLIST=$(VIEWS)/tl1.v VIEW_SPEF=$(VIEWS)/tl1.spef VIEW_PORTS=$(VIEW_WORK)/ports.txt \
+	$(PYTHON) flow/views/check_gds.py $(VIEWS)/tl1.gds --def $(VIEW_DEF) > $(VIEW_LOGS)/check_gds.log 2>&1 || status=1; \
+	VIEW_LIBS='$(VIEW_LIBS_typ)' VIEW_NETLIST=$(VIEWS)/tl1.v VIEW_SPEF=$(VIEWS)/tl1_typ.spef VIEW_PORTS=$(VIEW_WORK)/ports.txt \
 	  sta -no_splash -threads $(VIEW_THREADS) -exit flow/views/check_parasitics.tcl > $(VIEW_LOGS)/check_parasitics.log 2>&1 || status=1; \
+	$(PYTHON) flow/views/check_spef_corners.py $(addprefix $(VIEWS)/tl1_,$(addsuffix .spef,$(VIEW_CORNERS))) \
+	  > $(VIEW_LOGS)/check_spef_corners.log 2>&1 || status=1; \
+	for mode in $(VIEW_MODES); do \
+	  VIEW_LIBS='$(VIEW_LIBS_typ)' VIEW_NETLIST=$(VIEWS)/tl1.v VIEW_SPEF=$(VIEWS)/tl1_typ.spef \
+	  VIEW_SDC=$(VIEWS)/tl1_$$mode.sdc VIEW_MODE=$$mode \
+	    sta -no_splash -threads $(VIEW_THREADS) -exit flow/views/check_sdc.tcl > $(VIEW_LOGS)/check_sdc_$$mode.log 2>&1 || status=1; \
+	done; \
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_LIBERTY=$(VIEWS)/tl1_$$corner.lib VIEW_CORNER=$$corner VIEW_PORTS=$(VIEW_WORK)/ports.txt \
 	    sta -no_splash -exit flow/views/check_liberty.tcl > $(VIEW_LOGS)/check_liberty_$$corner.log 2>&1 || status=1; \
+	  $(PYTHON) flow/views/compare_model.py --corner $$corner --liberty $(VIEWS)/tl1_$$corner.lib \
+	    --flat $(VIEW_WORK)/flat_$$corner.tsv --sdc $(VIEW_WORK)/tl1_model.sdc -o $(VIEWS)/model_arcs_$$corner.txt \
+	    > $(VIEW_LOGS)/check_model_$$corner.log 2>&1 || status=1; \
 	done; \
-	grep -h 'VIEW CHECK' $(VIEW_LOGS)/check_*.log || status=1; \
+	$(PYTHON) flow/views/ir_report.py --check $(VIEWS)/tl1_ir.txt --def $(VIEW_DEF) > $(VIEW_LOGS)/check_ir.log 2>&1 || status=1; \
+	{ git diff --quiet -- $(VIEW_DOCS) && echo "VIEW CHECK documents: $(VIEW_DOCS) as generated equal the committed ones"; } \
+	  > $(VIEW_LOGS)/check_documents.log 2>&1 \
+	  || { echo "VIEW CHECK documents: FAIL $(VIEW_DOCS) as generated differ from the committed ones" >> $(VIEW_LOGS)/check_documents.log; status=1; }; \
+	for document in $(VIEW_DOCS); do \
+	  head -1 $$document | grep -qi 'generated by flow/' \
+	    || { echo "VIEW CHECK documents: FAIL $$document does not name its generator" >> $(VIEW_LOGS)/check_documents.log; status=1; }; \
+	done; \
+	grep -h -e 'VIEW CHECK' -e '^MODEL ' $(VIEW_LOGS)/check_*.log || status=1; \
+	for log in $(VIEW_LOGS)/check_*.log; do \
+	  grep -q -e 'VIEW CHECK' -e '^MODEL ' $$log || { echo "VIEW CHECK: FAIL $$log has no verdict"; status=1; }; \
+	done; \
+	$(PYTHON) flow/views/readme.py $(VIEWS) --logs $(VIEW_LOGS) -o $(VIEWS)/README.txt || status=1; \
 	ls -l $(VIEWS); \
 	exit $$status
