@@ -149,6 +149,13 @@ The same clock check, run afterwards one corner a session on the same layout
 222.0, skew 29.7 ps) at TT and 162.4 to 190.5 ps (mean 180.2, skew 28.1 ps) at
 FF; ``reg_clk`` 1.4 and 1.9 ps, ``tck`` 3.9 and 4.2 ps.
 
+The check reads the flow's own extraction of the final layout. Run once more
+at SS with the sign-off command's extraction of the same layout
+(``CLOCK_SPEF`` set to its SS parasitics), it read ``clk`` 278.7 to 315.8 ps
+(mean 297.5), skew 37.1 ps; ``reg_clk`` 2.4 ps, ``tck`` 3.2 ps. The flow's
+extraction holds about 10% more capacitance than the sign-off command's
+(Adamant-TL1 Integration Notes, section 8).
+
 5 Before and after
 ==================
 
