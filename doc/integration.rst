@@ -1079,28 +1079,34 @@ checksum and the result of each read-back. The table lists the views.
      - Top cell, outline, every component and pin label of the final layout
    * - LEF abstract
      - Outline, pins and supply straps, with M1 to M9 blocked over the
-       outline (section 1.2)
+       outline (section 1.2), written by the place-and-route tool
      - Outline, class, pins and their edges, supply layers, obstructions
    * - Liberty
-     - Timing model of the functional mode at SS, TT and FF, one session a
-       corner, written without the port driving cell
+     - Timing model of the functional mode at SS, TT and FF, written by the
+       place-and-route tool's timer, one session a corner, without the port
+       driving cell
      - Pins against the netlist's ports, and arcs against the block's own
        timing (section 8.1)
    * - Netlist
      - Final Verilog netlist with scan chains stitched
      - Linked with the TT parasitics, every loaded driver annotated
    * - SPEF
-     - Parasitics extracted from the final layout with the kit's rules and
-       cut resistances, one file for each of SS, TT and FF. The rules hold one
-       RC model, so the three files hold the same extraction, and each says
-       so in its first lines
-     - The three files hold one extraction, and each is read in the timing
-       of its corner
+     - Parasitics extracted by OpenROAD from the final layout with the kit's
+       rules and cut resistances, which is the extraction that the sign-off
+       run times. One file for each of SS, TT and FF. The rules hold one RC
+       model, so the three files hold the same extraction, and each says so
+       in its first lines
+     - The three files hold one extraction, equal to the sign-off run's
+       extraction of the same layout apart from its date line, and each is
+       read in the timing of its corner
    * - SDC
-     - Constraints of the modes ``func``, ``shift`` and ``mbist``, each as
-       one file
-     - Read on the final netlist: the three clocks, the levels of the mode
-       pins, a budget on every other port
+     - Constraints of the modes ``func``, ``shift`` and ``mbist``, each
+       written by OpenROAD after the mode's constraints were read on the
+       final netlist with the SS, TT and FF libraries and parasitics loaded.
+       Each file stands alone
+     - Read on the final netlist: no file sourced, the three clocks, the
+       levels of the mode pins, a budget on every other port, and the same
+       lines when the timer writes the read constraints out again
    * - Pin order
      - The Pin order of tl1 (section 2)
      - Equal to the committed document, every pin centre on the abstract's
@@ -1112,14 +1118,17 @@ checksum and the result of each read-back. The table lists the views.
        of the same layout
      - Both rails, their scaling and verdict, the layout's checksum
 
-The SDC files source the sign-off command's helper for the mean clock arrival
-from its installed place, so they are read where that command is installed.
+The port budgets count from the mean clock arrival at the registers (section
+4.3). In each SDC file every budget names the register clock pin of its clock
+whose arrival lies nearest that mean at all three corners, as found on the
+final layout, so the file needs no helper to be read. The reasons for the
+timing exceptions are given in the block's constraint sources, and the written
+files carry the exceptions without them.
 
-The parasitics are extracted by the place-and-route tool. On the final layout
-of run r18 (commit 9bbef97) they hold 159.1 pF in all, 10% more than the
-sign-off command's own extraction of the same layout (144.7 pF), with a total
-resistance within 2% of it. Timing taken with these views was not compared
-with the sign-off timing of the same layout.
+On the final layout of run r18 (commit 9bbef97) the parasitics hold 144.678 pF
+and 39.609 Mohm in all, the figures of the sign-off run's extraction. The
+place-and-route tool's own extraction of the same layout held 159.1 pF (10%
+more) and 38.93 Mohm, and is not used for the views.
 
 8.1 Timing model against the block
 ----------------------------------
@@ -1134,8 +1143,9 @@ so that the chip's own derates apply to them as to any cell, and they are
 compared after the derates of 1.05 (late) and 0.95 (early). An arc fails the
 check when it is more than 2 ps easier than the block, or more than 10 ps
 harder. The table gives the largest difference of each kind on the final layout
-of run r18 (commit 9bbef97). A positive difference is a larger requirement or a
-later output in the model.
+of run r18 (commit 9bbef97), with the parasitics of the sign-off run's
+extraction. A positive difference is a larger requirement or a later output in
+the model.
 
 .. list-table::
    :header-rows: 1
@@ -1149,39 +1159,39 @@ later output in the model.
      - Port
    * - Setup
      - 990
-     - +6.59
-     - +6.87
-     - +5.73
+     - +7.20
+     - +6.86
+     - +5.83
      - ``tex_ready``, falling
    * - Hold
      - 990
-     - +8.43
-     - +6.06
-     - +4.54
+     - +8.78
+     - +6.21
+     - +4.64
      - ``tdi``, falling
    * - Clock to output, late
      - 1,244
-     - -4.73
-     - -2.91
-     - -1.25
+     - -3.97
+     - -2.62
+     - -1.54
      - ``tex_valid``, falling
    * - Clock to output, early
      - 1,244
-     - +2.35
-     - +1.16
-     - +0.89
+     - +2.41
+     - +1.14
+     - +0.85
      - ``fill_ready``, rising
    * - Earliest ``clk`` insertion
      - 
-     - -0.02
-     - +0.05
+     - +0.03
+     - +0.06
      - +0.06
      - 
    * - Latest ``clk`` insertion
      - 
+     - -0.02
      - 0.00
-     - 0.00
-     - +0.40
+     - +0.05
      - 
    * - Result
      - 
@@ -1190,19 +1200,28 @@ later output in the model.
      - Pass
      - 
 
-Nearly every arc lies within 0.5 ps of the block. The larger differences fall
-on ports whose paths fan out through several gates (``tex_ready``, ``tdi``,
-``tms``, ``fill_valid``, ``miss_ready``) and on the outputs that the internal
-reset gates (``tex_valid``, ``fill_ready``). The model is written by the timer
-of the place-and-route tool, whose own flat timing of these ports agrees with
-the model within 0.3 ps. OpenSTA, the sign-off timer, gives these paths other
-delays, and at ``tex_ready`` and ``tdi`` another worst transition at the
-register. Where the model is harder than the block, it only takes margin from
-the chip. Where it is easier, the check fails: at SS by 4.73 ps on the falling
-and 2.32 ps on the rising late output of ``tex_valid``, and by 2.35 ps on the
-rising early output of ``fill_ready``, and at TT by 2.91 ps on the falling late
+Nearly every arc lies within 1 ps of the block at SS (4,453 of 4,468) and
+within 0.5 ps at TT and FF. The larger differences fall on ports whose paths
+fan out through several gates (``tex_ready``, ``tdi``, ``tms``,
+``fill_valid``, ``miss_ready``) and on the outputs that the internal reset
+gates (``tex_valid``, ``fill_ready``). The model is written by the timer of
+the place-and-route tool, which times these paths differently from OpenSTA,
+the sign-off timer, and at ``tex_ready`` and ``tdi`` picks another worst
+transition at the register. The parasitics are not the cause: with the
+place-and-route tool's own extraction the same four arcs failed, by up to
+4.73 ps. Where the model is harder than the block, it only takes margin from
+the chip. Where it is easier, the check fails: at SS by 3.97 ps on the falling
+and 2.06 ps on the rising late output of ``tex_valid``, and by 2.41 ps on the
+rising early output of ``fill_ready``, and at TT by 2.62 ps on the falling late
 output of ``tex_valid``. The chip must allow these amounts on the two ports.
-The ``reg_clk`` and ``tck`` insertion arcs lie within 0.05 ps of the block.
+The ``reg_clk`` and ``tck`` insertion arcs lie within 0.06 ps of the block.
+
+OpenSTA's own model writer was run at SS on the same netlist, parasitics and
+constraints, and the comparison found 4,444 faults in its model. It writes no
+early clock to output arc, its setup and hold arcs leave out the on-chip
+variation derates (4.9 to 31.8 ps easier than the block), and its late clock
+to output arcs are 6.8 to 14.8 ps harder. Its file also lacks the semicolon after the cell's
+area. The models are therefore written by the place-and-route tool's timer.
 
 The model gives the clock tree's spread but not its mean. The table gives the
 insertion of ``clk`` at the registers in the same sessions, with the derates,
@@ -1219,23 +1238,23 @@ against the model's clock tree arcs and the midpoint of their range.
      - Model range (ps)
      - Model midpoint (ps)
    * - SS
-     - 259.10
-     - 221.45
-     - 300.24
-     - 221.43 to 300.24
-     - 260.83
+     - 260.07
+     - 222.49
+     - 300.38
+     - 222.52 to 300.36
+     - 261.44
    * - TT
-     - 195.75
-     - 165.76
-     - 223.73
-     - 165.81 to 223.72
-     - 194.77
+     - 196.97
+     - 166.81
+     - 224.52
+     - 166.87 to 224.52
+     - 195.70
    * - FF
-     - 160.36
-     - 134.99
-     - 183.11
-     - 135.05 to 183.51
-     - 159.28
+     - 161.90
+     - 136.12
+     - 185.16
+     - 136.18 to 185.21
+     - 160.70
 
 The port budgets count from the mean arrival (section 4.3), which the chip takes
 from the block's timing, not from the midpoint of the model's range.
@@ -1257,14 +1276,14 @@ of run r18 at SS.
        capacitance, and its clock to output arcs count that wire in the load.
        OpenSTA and the place-and-route tool leave an output pin's capacitance
        out of the net's load, so the chip adds it to each output net. Without
-       it the outputs read early, by up to 21.8 ps (``miss_valid``) and 13.1 ps
-       (``req_ready``) on the functional ports, and by up to 123.7 ps on
+       it the outputs read early, by up to 19.6 ps (``miss_valid``) and 12.1 ps
+       (``req_ready``) on the functional ports, and by up to 117.3 ps on
        ``scan_out[8]``, whose chain ends far from its pin
    * - ``rst_n`` and ``reg_rst_n``
      - The block bounds the assertion paths to one period of the domain's
        clock with the clock latency ignored, which a Liberty arc cannot carry.
-       The model holds their recovery checks as setup arcs instead (-123.95 ps
-       to ``clk`` and -60.09 ps to ``reg_clk``), and the chip times both pins
+       The model holds their recovery checks as setup arcs instead (-127.96 ps
+       to ``clk`` and -62.02 ps to ``reg_clk``), and the chip times both pins
        by its own reset constraints
    * - Mode pins
      - ``scan_mode``, ``scan_en`` and ``mbist_mode`` are constant in the

@@ -20,6 +20,9 @@ VIEW_THREADS ?= 3
 # The sign-off run of the final layout, or else that of its layout checks
 IR_REPORTS   := build/signoff/tl1/report.json build/signoff/tl1_layout/report.json
 
+# The sign-off run's extraction of the final layout, one file a corner
+SIGNOFF_SPEFS := $(addprefix build/signoff/tl1/parasitics/,SS.spef TT.spef FF.spef)
+
 # The platform's files as the flow's make sets them
 platform = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
@@ -35,10 +38,10 @@ corner_libs = $$(case $(1) in slow) echo "$(VIEW_LIBS_slow)";; typ) echo "$(VIEW
 # Views
 # -----------------------------------------------------------------------------
 
-.PHONY: views view-documents view-files view-abstract view-models view-timing view-ir view-checks
+.PHONY: views view-documents view-files view-abstract view-constraints view-models view-timing view-ir view-checks
 views: final
 	$(MAKE) --no-print-directory view-documents
-	$(MAKE) --no-print-directory view-files view-abstract view-models view-timing view-ir
+	$(MAKE) --no-print-directory view-files view-abstract view-constraints view-models view-timing view-ir
 	$(MAKE) --no-print-directory view-checks
 
 # The pin order and bump map, written afresh from the floorplan by their own
@@ -51,25 +54,41 @@ view-files:
 	cp $(VIEW_GDS) $(VIEWS)/tl1.gds
 	cp $(VIEW_NETLIST) $(VIEWS)/tl1.v
 	cp $(VIEW_DOCS) $(VIEWS)/
-	for mode in $(VIEW_MODES); do \
-	  $(PYTHON) flow/views/sdc_copy.py flow/constraints/tl1_$$mode.sdc -o $(VIEWS)/tl1_$$mode.sdc; \
-	done
 	$(PYTHON) flow/views/sdc_copy.py flow/constraints/tl1_func.sdc --drop set_driving_cell -o $(VIEW_WORK)/tl1_model.sdc
 
-# The kit's extraction rules hold a single RC model, so one extraction is
+# The abstract comes from the router. The parasitics are OpenROAD's extraction
+# with the platform's rules and cut resistances, which is the one that the
+# sign-off run makes of the same layout; the router's own extraction read 10%
+# more capacitance. The rules hold a single RC model, so one extraction is
 # written for every corner, each file with a note that says so.
 view-abstract:
+	VIEW_THREADS=$(VIEW_THREADS) VIEW_LEFS='$(VIEW_LEFS)' VIEW_DEF=$(VIEW_DEF) VIEW_LEF=$(VIEWS)/tl1.lef \
+	  $(PNR_RUN) flow/views/abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1
 	VIEW_THREADS=$(VIEW_THREADS) VIEW_LEFS='$(VIEW_LEFS)' VIEW_DEF=$(VIEW_DEF) \
 	VIEW_RC_RULES=$(call platform,RCX_RULES) VIEW_RC_SETTINGS=$(call platform,SET_RC_TCL) \
-	VIEW_LEF=$(VIEWS)/tl1.lef VIEW_SPEF=$(VIEW_WORK)/tl1_extracted.spef \
-	  $(PNR_RUN) flow/views/abstract.tcl > $(VIEW_LOGS)/abstract.log 2>&1
+	VIEW_SPEF=$(VIEW_WORK)/tl1_extracted.spef \
+	  openroad -no_splash -exit flow/views/parasitics.tcl > $(VIEW_LOGS)/parasitics.log 2>&1
 	for corner in $(VIEW_CORNERS); do \
-	  { echo "// Parasitics of tl1 for the $$corner corner, extracted from $(VIEW_DEF)."; \
-	    echo "// The kit's extraction rules hold one RC model, so the files of the slow, typ"; \
-	    echo "// and fast corners hold the same extraction and differ only in these lines."; \
+	  { echo "// Parasitics of tl1 for the $$corner corner, extracted by OpenROAD from $(VIEW_DEF)"; \
+	    echo "// with the platform's extraction rules and cut resistances, as the sign-off run"; \
+	    echo "// extracts the same layout. The kit's extraction rules hold one RC model, so the"; \
+	    echo "// files of the slow, typ and fast corners hold the same extraction and differ only"; \
+	    echo "// in these lines."; \
 	    cat $(VIEW_WORK)/tl1_extracted.spef; } > $(VIEWS)/tl1_$$corner.spef; \
 	done
 	rm $(VIEW_WORK)/tl1_extracted.spef
+
+# Each mode's constraints as the timer holds them on the final netlist, with
+# every corner and its parasitics loaded, one session a mode
+view-constraints:
+	for mode in $(VIEW_MODES); do \
+	  VIEW_THREADS=$(VIEW_THREADS) VIEW_LEFS='$(VIEW_LEFS)' VIEW_CORNERS='$(VIEW_CORNERS)' \
+	  VIEW_LIBS_slow='$(VIEW_LIBS_slow)' VIEW_LIBS_typ='$(VIEW_LIBS_typ)' VIEW_LIBS_fast='$(VIEW_LIBS_fast)' \
+	  VIEW_NETLIST=$(VIEWS)/tl1.v VIEW_SPEF=$(VIEWS)/tl1_CORNER.spef \
+	  VIEW_MODE_SDC=flow/constraints/tl1_$$mode.sdc VIEW_SDC=$(VIEWS)/tl1_$$mode.sdc \
+	    openroad -no_splash -exit flow/views/constraints.tcl > $(VIEW_LOGS)/constraints_$$mode.log 2>&1 \
+	    || { tail -3 $(VIEW_LOGS)/constraints_$$mode.log; exit 1; }; \
+	done
 
 # One session a corner
 view-models:
@@ -109,10 +128,11 @@ view-checks:
 	VIEW_LIBS='$(VIEW_LIBS_typ)' VIEW_NETLIST=$(VIEWS)/tl1.v VIEW_SPEF=$(VIEWS)/tl1_typ.spef VIEW_PORTS=$(VIEW_WORK)/ports.txt \
 	  sta -no_splash -threads $(VIEW_THREADS) -exit flow/views/check_parasitics.tcl > $(VIEW_LOGS)/check_parasitics.log 2>&1 || status=1; \
 	$(PYTHON) flow/views/check_spef_corners.py $(addprefix $(VIEWS)/tl1_,$(addsuffix .spef,$(VIEW_CORNERS))) \
+	  $(addprefix --reference ,$(SIGNOFF_SPEFS)) \
 	  > $(VIEW_LOGS)/check_spef_corners.log 2>&1 || status=1; \
 	for mode in $(VIEW_MODES); do \
 	  VIEW_LIBS='$(VIEW_LIBS_typ)' VIEW_NETLIST=$(VIEWS)/tl1.v VIEW_SPEF=$(VIEWS)/tl1_typ.spef \
-	  VIEW_SDC=$(VIEWS)/tl1_$$mode.sdc VIEW_MODE=$$mode \
+	  VIEW_SDC=$(VIEWS)/tl1_$$mode.sdc VIEW_MODE=$$mode VIEW_ROUND_TRIP=$(VIEW_WORK)/round_trip_$$mode.sdc \
 	    sta -no_splash -threads $(VIEW_THREADS) -exit flow/views/check_sdc.tcl > $(VIEW_LOGS)/check_sdc_$$mode.log 2>&1 || status=1; \
 	done; \
 	for corner in $(VIEW_CORNERS); do \

@@ -20,24 +20,19 @@ link_design tl1
 read_spef $::env(VIEW_SPEF)
 
 set faults {}
-set notes {}
 
 # -----------------------------------------------------------------------------
 # Standalone file
 # -----------------------------------------------------------------------------
 
-# Files of the repository must be inlined. The sign-off command's helper for
-# the mean clock arrival is sourced from its installed place.
+# The view must stand alone, so it sources no file, neither of the repository
+# nor of the machine.
 set file [open $::env(VIEW_SDC)]
 set text [read $file]
 close $file
 foreach line [split $text "\n"] {
   if {[regexp {^\s*source\s+(\S+)} $line -> path]} {
-    if {[file pathtype $path] ne "absolute"} {
-      lappend faults "sources $path from the repository"
-    } else {
-      lappend notes "sources $path"
-    }
+    lappend faults "sources $path"
   }
 }
 
@@ -104,11 +99,38 @@ foreach line [split $setup "\n"] {
   }
 }
 
-puts "VIEW CHECK sdc $mode: read, clocks [join $periods {, }] ps, mode pins $levels,\
-      $unconstrained endpoints unconstrained by the timer's own count"
-foreach note $notes {
-  puts "VIEW CHECK sdc $mode: note $note"
+# -----------------------------------------------------------------------------
+# Read back
+# -----------------------------------------------------------------------------
+
+# Written out again, the constraints must give the view's own lines, so that
+# every object that the view names was found. Lines are compared as a set,
+# because the view repeats the macros' derates once for each corner loaded.
+write_sdc -no_timestamp $::env(VIEW_ROUND_TRIP)
+set file [open $::env(VIEW_ROUND_TRIP)]
+set again [lsort -unique [split [read $file] "\n"]]
+close $file
+set given [lsort -unique [split $text "\n"]]
+foreach line $given { set in_view($line) 1 }
+foreach line $again { set in_again($line) 1 }
+set lost {}
+foreach line $given {
+  if {![info exists in_again($line)]} { lappend lost $line }
 }
+set gained {}
+foreach line $again {
+  if {![info exists in_view($line)]} { lappend gained $line }
+}
+foreach line [lrange $lost 0 4] {
+  lappend faults "not read back: $line"
+}
+foreach line [lrange $gained 0 4] {
+  lappend faults "read back but not in the view: $line"
+}
+
+puts "VIEW CHECK sdc $mode: read, clocks [join $periods {, }] ps, mode pins $levels,\
+      $unconstrained endpoints unconstrained by the timer's own count,\
+      [llength $given] distinct lines, [expr {[llength $lost] + [llength $gained]}] lost or gained when written again"
 foreach fault [lrange $faults 0 19] {
   puts "VIEW CHECK sdc $mode: FAIL $fault"
 }

@@ -31,12 +31,15 @@ CONTENTS = [
 ]
 
 NOTES = [
-    "The kit's extraction rules hold one RC model, so the three SPEF files hold the same",
-    "extraction. Each begins with a comment that says so, and the read-back checks it.",
-    "The extraction takes the cuts' resistance from the platform's RC settings.",
+    "The SPEF files are OpenROAD's extraction of the final layout with the platform's",
+    "rules and cut resistances. The read-back checks that they equal the sign-off run's",
+    "extraction of the same layout. The kit's extraction rules hold one RC model, so the",
+    "three files hold the same extraction, and each begins with a comment that says so.",
     "",
-    "The SDC files source the sign-off command's helper for the mean clock arrival from",
-    "its installed place (/opt/signoff/sdc.tcl), so they are read where it is installed.",
+    "The SDC files were written by OpenROAD after each mode's constraints were read on",
+    "the final netlist with every corner and its parasitics loaded. They source nothing.",
+    "Each port budget counts from the register clock pin that it names, the one nearest",
+    "the mean clock arrival at every corner.",
     "",
     "The timing models cover the functional mode. Their setup and hold arcs carry the",
     "constraints' on-chip variation derates, and their delay and clock tree arcs carry",
