@@ -21,6 +21,37 @@ register port and test pins on the west edge. The global-route congestion
 maps before and after the closure work are `doc/congestion_r13.png` and
 `doc/congestion_r16.png`.
 
+## Release 1.0
+
+Release 1.0 of tl1 is commit e40500b. Its design, constraints and flow are
+those of commit 9bbef97; the commits between change records and documents
+only. It is **not signed off**: no run of it ends in SIGNOFF PASS, because the
+own cold 1:1 fill goal misses its bound by 0.11 cycles a line, the one row of
+`signoff/pending`.
+
+- **r18**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+  commit 9bbef97, ended **SIGNOFF OPEN** (27 passed; open: goals) after 186
+  minutes, with every own check passing; its figures are in
+  `runs/signoff.csv` and the table below.
+- **r19**, `signoff run -j 8 signoff/tl1.toml --release` from a clean checkout
+  of commit e40500b on r18's build, ended **SIGNOFF FAIL** (28 passed; failed:
+  goals) after 107 minutes: the release bars let nothing stay open, and the
+  cold fill goal is the only failure (`runs/r19_release.rst`).
+
+The hand-off views are built by `make views` after the flow and a sign-off
+run of the same layout (it reads that run's parasitics and IR figures) into
+`build/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF of
+each corner, self-contained SDC of each mode, pin order, bump map and the IR
+report at 1.25 times peak power, each read back. On r18's layout every
+read-back passes, and the comparison of the Liberty models with the block's
+own timing fails on four arcs, the models being up to 3.97 ps easier on
+`tex_valid` and `fill_ready` (Adamant-TL1 Integration Notes, section 8.1).
+The views' scripts were completed after e40500b (f122558, 5f11b2d), without
+a change to any file that the flow or the sign-off command reads; build them
+from the repository's head. `doc/release.rst` gives the release's contents,
+tool versions, figures, open items and known weaknesses, and
+`doc/integration.rst` the integration notes.
+
 ## Status
 
 The frozen RTL runs from synthesis to a routed, filled GDS at full size, and
@@ -85,6 +116,14 @@ Open:
   that could shorten the settling were wrong or gained nothing (r14). The
   figure over a window of N lines opened at the first full cycle is about
   20 + 6/N;
+- the release bars: r19 fails on the cold fill goal above, so release 1.0 is
+  not signed off;
+- the hand-off views' model comparison: four arcs at SS and TT are easier
+  than the block by more than the 2 ps allowed (up to 3.97 ps, `tex_valid`
+  and `fill_ready`); the place-and-route tool's timer, which writes the
+  models, and the sign-off timer time those two outputs differently. The
+  sign-off extraction in the models and the sign-off timer's own model writer
+  were both tried (Adamant-TL1 Integration Notes, section 8.1);
 - the clock skew of 38.3 ps at SS (r18) leaves 1.7 ps under the bound. The tree
   builder's own skew varied from 24 to 48 ps between placements of the
   trials, so a change to placement can push it over (r15);
@@ -164,11 +203,13 @@ through global placement with the flow's own check, then the early sign-off
 run of the constraints and taps on the placed layout; once the first branch
 ends, it adds the equivalence proof of the placed netlist against the RTL and
 the floorplan and scan check. No check is left out. From a clean clone of
-commit 8cd41e2 with an empty build folder and an empty HOME, on the shared
-15-core machine while a sign-off run went on beside it, CI passed in
-16 min 48 s: flow 139 s, sign-off function checks 633 s, early sign-off
-869 s, equivalence 286 s, floorplan check 79 s. Run one after another, the
-same checks had taken 33 min 47 s. Each step's log is in `build/ci`.
+commit ef7f7c1 with an empty build folder and an empty HOME, on the shared
+15-core machine while the sign-off run r18 went on beside it, `.ci/run`
+passed in 17 min 15 s: flow 110 s, sign-off function checks 584 s, early
+sign-off 925 s, equivalence 271 s, floorplan check 65 s. Run one after
+another, the same checks had taken 33 min 47 s. Each step's log is in
+`build/ci`. The commits after ef7f7c1 change the views' scripts, the list of
+bad inputs and documents, none of which CI runs.
 
 Other targets:
 
@@ -183,7 +224,7 @@ Other targets:
 | `make triage STAGE=cts`, `make triage TRIAGE_SIGNOFF=1` | Worst setup paths at SS and hold paths at FF by start and end unit, with the shares of cell, wire and skew, of a stage or of the last sign-off run |
 | `make picture`, `make congestion-picture` | The layout and the global-route congestion map of a stage, into `build/picture` |
 | `make signoff` | The flow to GDS, the whole sign-off run and the own checks; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
-| `make views` | The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode, pin order, bump map, IR report) into `build/views` |
+| `make views` | After the flow and a sign-off run of the same layout: the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF of each corner, self-contained SDC of each mode, pin order, bump map, IR report at 1.25 times peak) into `build/views`, each read back, the models compared with the block's own timing, and `build/views/README.txt` listing them |
 
 The flow needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, OpenROAD-flow-scripts with its ASAP7 platform, Verilator,
