@@ -442,3 +442,19 @@ of section 2.
      - Bench run test=directed, case "Own hit line as the next victim, from
        reset", which counts one hit and one miss for the quad on slot 0. No
        case checks the slot order itself
+
+The rows stood so at the closing run r18, ``make signoff`` from a clean
+checkout of commit 9bbef97, which is the layout of release 1.0:
+
+- WS-1: the cold 1:1 figure in the steady state is 20.11 cycles a line over
+  53 lines (bound 20), and the minified figure 8.00 over 47 lines. The miss
+  stays in the pending list: the banks read or write in every cycle and P is
+  never idle, and neither bypass of the full flag gained (run record r14).
+  The sign-off run ended SIGNOFF OPEN on that goal alone, and the release run
+  r19 fails on it.
+- WS-2: 77,445 synthesized cells, within the ceiling of 94,000 (sign-off size
+  check, r18).
+- WS-3: no global-route overflow at the end of global routing, against 1,780
+  tracks in r13, and ``clk`` skew 38.3 ps at SS against 54.9 (r18).
+- WS-4 and WS-5: the documents as corrected; the bench's 17 runs passed
+  (r18).
