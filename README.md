@@ -203,13 +203,12 @@ through global placement with the flow's own check, then the early sign-off
 run of the constraints and taps on the placed layout; once the first branch
 ends, it adds the equivalence proof of the placed netlist against the RTL and
 the floorplan and scan check. No check is left out. From a clean clone of
-commit ef7f7c1 with an empty build folder and an empty HOME, on the shared
-15-core machine while the sign-off run r18 went on beside it, `.ci/run`
-passed in 17 min 15 s: flow 110 s, sign-off function checks 584 s, early
-sign-off 925 s, equivalence 271 s, floorplan check 65 s. Run one after
-another, the same checks had taken 33 min 47 s. Each step's log is in
-`build/ci`. The commits after ef7f7c1 change the views' scripts, the list of
-bad inputs and documents, none of which CI runs.
+commit 485a94b with an empty build folder and an empty HOME, on the shared
+15-core machine while the hand-off views were built beside it, `.ci/run`
+passed in 18 min 16 s: flow 135 s, sign-off function checks 567 s, early
+sign-off 961 s, equivalence 287 s, floorplan check 77 s (an earlier clean
+clone, of ef7f7c1 beside r18, passed in 17 min 15 s). Run one after another,
+the same checks had taken 33 min 47 s. Each step's log is in `build/ci`.
 
 Other targets:
 
