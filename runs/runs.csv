@@ -22,3 +22,4 @@ r16,signoff,56.5,0.0,5.8,0,0,17535.5,97288,3f21a9f,r16_closing_signoff.rst
 r17,signoff,56.1,0.0,5.6,,,,,737049a,r17_closing_signoff.rst
 r18,signoff,56.1,0.0,5.6,0,0,17535.6,97289,9bbef97,r18_closing_signoff.rst
 r19,release,56.1,0.0,5.6,0,0,17535.6,97289,e40500b,r19_release.rst
+r20,views,,,,,,,,bd05b43,r20_views.rst

@@ -42,8 +42,9 @@ The hand-off views are built by `make views` after the flow and a sign-off
 run of the same layout (it reads that run's parasitics and IR figures) into
 `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF of
 each corner, self-contained SDC of each mode, pin order, bump map and the IR
-report at 1.25 times peak power, each read back. On r18's layout every
-read-back passes, and the comparison of the Liberty models with the block's
+report at 1.25 times peak power, each read back. `make views` from a clean clone of bd05b43 on a copy of
+r18's build (run record r20, 44 minutes) kept every flow stage, and every
+read-back passed; the comparison of the Liberty models with the block's
 own timing fails on four arcs, the models being up to 3.97 ps easier on
 `tex_valid` and `fill_ready` (Adamant-TL1 Integration Notes, section 8.1).
 The views' scripts were completed after e40500b (f122558, 5f11b2d), without
