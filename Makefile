@@ -318,10 +318,14 @@ ci:
 .PHONY: signoff
 # The sign-off command, then the project's own checks; a failure of the first
 # does not keep the second from running.
+# Eight checks at a time, so that the three timing audits at SS, about an
+# hour each, run side by side: the release run r19 took 107 minutes at eight,
+# the closing run r18 186 minutes at four. The thread count is pinned.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS := 8
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run -j 4 signoff/tl1.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/tl1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

@@ -23,11 +23,15 @@ maps before and after the closure work are `doc/congestion_r13.png` and
 
 ## Release 1.0
 
-Release 1.0 of tl1 is commit e40500b. Its design, constraints and flow are
-those of commit 9bbef97; the commits between change records and documents
-only. It is **not signed off**: no run of it ends in SIGNOFF PASS, because the
-own cold 1:1 fill goal misses its bound by 0.11 cycles a line, the one row of
-`signoff/pending`.
+Release 1.0 of tl1 is made again from one commit, so that both of its runs
+start from a clean checkout of the same commit: the commit that brings this
+paragraph. Its design, constraints and flow are those of commit 9bbef97; the
+commits after that one change records, documents, the hand-off views' scripts
+and the sign-off command's thread count only. The runs of this commit are
+`make signoff SIGNOFF_ARGS=--record` with an empty build folder (r21) and then
+`signoff run -j 8 signoff/tl1.toml --release` on the same build (r22); their
+records land after this commit. Until they do, the figures of this README are
+those of the first release candidate, commit e40500b:
 
 - **r18**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
   commit 9bbef97, ended **SIGNOFF OPEN** (27 passed; open: goals) after 186
@@ -37,6 +41,10 @@ own cold 1:1 fill goal misses its bound by 0.11 cycles a line, the one row of
   of commit e40500b on r18's build, ended **SIGNOFF FAIL** (28 passed; failed:
   goals) after 107 minutes: the release bars let nothing stay open, and the
   cold fill goal is the only failure (`runs/r19_release.rst`).
+
+Release 1.0 is **not signed off**: no run of it ends in SIGNOFF PASS, because
+the own cold 1:1 fill goal misses its bound by 0.11 cycles a line, the one row
+of `signoff/pending`.
 
 The hand-off views are built by `make views` after the flow and a sign-off
 run of the same layout (it reads that run's parasitics and IR figures) into
