@@ -335,4 +335,5 @@ help:
 	@echo "Checks:  make ci | ci-function | ci-flow | equiv | early | floorplan-check | bench | model | signoff"
 	@echo "Timing:  make figures | triage STAGE=place|cts|route|final | triage TRIAGE_SIGNOFF=1"
 	@echo "Hand-off: make views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, bump map, IR) into build/views"
+	@echo "          make view-timers (after views: the two timers' worst paths to the ports that the model comparison names)"
 	@echo "Pictures: make picture | congestion-picture into build/picture"

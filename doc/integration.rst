@@ -1204,17 +1204,43 @@ Nearly every arc lies within 1 ps of the block at SS (4,453 of 4,468) and
 within 0.5 ps at TT and FF. The larger differences fall on ports whose paths
 fan out through several gates (``tex_ready``, ``tdi``, ``tms``,
 ``fill_valid``, ``miss_ready``) and on the outputs that the internal reset
-gates (``tex_valid``, ``fill_ready``). The model is written by the timer of
-the place-and-route tool, which times these paths differently from OpenSTA,
-the sign-off timer, and at ``tex_ready`` and ``tdi`` picks another worst
-transition at the register. The parasitics are not the cause: with the
-place-and-route tool's own extraction the same four arcs failed, by up to
-4.73 ps. Where the model is harder than the block, it only takes margin from
-the chip. Where it is easier, the check fails: at SS by 3.97 ps on the falling
-and 2.06 ps on the rising late output of ``tex_valid``, and by 2.41 ps on the
-rising early output of ``fill_ready``, and at TT by 2.62 ps on the falling late
-output of ``tex_valid``. The chip must allow these amounts on the two ports.
-The ``reg_clk`` and ``tck`` insertion arcs lie within 0.06 ps of the block.
+gates (``tex_valid``, ``fill_ready``); at ``tex_ready`` and ``tdi`` the
+place-and-route tool's timer picks another worst transition at the register.
+Where the model is harder than the block, it only takes margin from the
+chip. Where it is easier, the check
+fails: at SS by 3.97 ps on the falling and 2.06 ps on the rising late output
+of ``tex_valid``, and by 2.41 ps on the rising early output of
+``fill_ready``, and at TT by 2.62 ps on the falling late output of
+``tex_valid``. The chip must allow these amounts on the two ports; both have
+far more slack at the block's edge (the worst functional output setup is
++187.7 ps and the worst output hold +86.8 ps at SS, run r18).
+
+The cause is the timer that writes the model. ``make view-timers`` times the
+worst path to each of the two ports, stage by stage, in the sign-off timer
+(OpenSTA) and in the place-and-route tool's timer, with the model's netlist,
+parasitics and constraints. At SS the place-and-route tool's timer gives the
+ports 624.13 and 585.49 ps (late, rising and falling ``tex_valid``) and
+384.26 ps (early, rising ``fill_ready``), within 0.5 ps of the model's own
+arcs (624.33, 586.01, 384.04 ps); OpenSTA gives 626.40, 589.97 and
+381.63 ps. On each path one single-drive gate drives a resistive net, and the
+two timers read the slew at its output differently while they agree on its
+delay: the NAND2x1 that gates ``tex_valid`` with the core reset drives
+9.57 fF, at 147.2 ps rising and 112.3 ps falling in OpenSTA against 124.1 and
+83.4 ps in the place-and-route tool, so that the buffer behind it is 2.30 and
+4.35 ps faster there; the AOI21x1 ahead of ``fill_ready``'s output buffer
+drives 6.37 fF at 63.4 ps in OpenSTA against 84.3 ps, so that the output
+buffer is 2.66 ps slower there. Both timers name their delay calculator
+``dmp_ceff_elmore``, and the place-and-route tool's timer has no other: asked
+for any of OpenSTA's other calculators, it keeps its own. The parasitics are
+not the cause: with the place-and-route tool's own extraction the same four
+arcs failed, by up to 4.73 ps. The figures are those of the probe on the
+views of run r20 (the layout of r18).
+
+Three ways to bring the model within tolerance were tried and failed: the
+sign-off extraction in place of the router's, OpenSTA's own model writer
+(below), and the router's timer with OpenSTA's delay calculators. Drivers of
+more than one drive on the two nets would shorten the slews on which the
+timers differ; that is a change to the layout, left to a later release.
 
 OpenSTA's own model writer was run at SS on the same netlist, parasitics and
 constraints, and the comparison found 4,444 faults in its model. It writes no

@@ -110,6 +110,26 @@ view-timing:
 	    || { tail -3 $(VIEW_LOGS)/port_timing_$$corner.log; exit 1; }; \
 	done
 
+# The worst paths to the ports that the model comparison names, in the
+# sign-off timer and in the router's timer that writes the models, side by
+# side; a diagnosis after `make views`, not one of its checks.
+VIEW_PROBE_PORTS ?= tex_valid fill_ready
+.PHONY: view-timers
+view-timers:
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_LIBS="$(call corner_libs,$$corner)" VIEW_NETLIST=$(VIEWS)/tl1.v VIEW_SPEF=$(VIEWS)/tl1_$$corner.spef \
+	    VIEW_SDC=$(VIEW_WORK)/tl1_model.sdc VIEW_CORNER=$$corner VIEW_PROBE_PORTS='$(VIEW_PROBE_PORTS)'; \
+	  VIEW_TIMER=sign-off VIEW_PATHS=$(VIEW_WORK)/paths_signoff_$$corner.txt \
+	    sta -no_splash -threads 1 -exit flow/views/timer_paths.tcl > $(VIEW_LOGS)/paths_signoff_$$corner.log 2>&1 & signoff=$$!; \
+	  VIEW_TIMER=router VIEW_PATHS=$(VIEW_WORK)/paths_router_$$corner.txt \
+	    $(PNR_RUN) flow/views/timer_paths.tcl > $(VIEW_LOGS)/paths_router_$$corner.log 2>&1 & router=$$!; \
+	  wait $$signoff || status=1; wait $$router || status=1; \
+	  $(PYTHON) flow/views/timer_paths.py $(VIEW_WORK)/paths_signoff_$$corner.txt $(VIEW_WORK)/paths_router_$$corner.txt \
+	    -o $(VIEWS)/timer_paths_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
 view-ir:
 	$(PYTHON) flow/views/ir_report.py $(IR_REPORTS) --def $(VIEW_DEF) -o $(VIEWS)/tl1_ir.txt
 

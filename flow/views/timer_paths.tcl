@@ -1,0 +1,53 @@
+# -----------------------------------------------------------------------------
+# timer_paths.tcl    Worst paths to named output ports, stage by stage
+# -----------------------------------------------------------------------------
+
+# The same session as the model's and the flat port timing's (netlist,
+# parasitics, constraints, one corner), run once in the sign-off timer and
+# once in the router's timer, which writes the Liberty models. Each worst
+# path is written with the capacitance, slew, delay and arrival of every
+# stage, so that the two timers can be set side by side
+# (flow/views/timer_paths.py).
+
+# One thread in the router's timer; the sign-off timer takes -threads.
+if {[llength [info commands set_thread_count]]} {
+  set_thread_count 1
+}
+
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_verilog $::env(VIEW_NETLIST)
+link_design tl1
+read_spef $::env(VIEW_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# The text is gathered and written at the end: the sign-off timer's report
+# redirection closed a file that stayed open across it.
+set text "# Worst paths of tl1 at $::env(VIEW_CORNER) to $::env(VIEW_PROBE_PORTS)\n"
+append text "# timer $::env(VIEW_TIMER)\n"
+foreach port $::env(VIEW_PROBE_PORTS) {
+  foreach min_max {max min} {
+    foreach transition {rise fall} {
+      if {![llength [get_ports -quiet $port]]} {
+        puts "timer paths: FAIL no port $port"
+        exit 1
+      }
+      set part $::env(VIEW_PATHS).part
+      report_checks -${transition}_to [get_ports $port] -path_delay $min_max \
+        -fields {slew cap} -digits 3 -group_path_count 1 > $part
+      set handle [open $part]
+      set report [read $handle]
+      close $handle
+      file delete $part
+      append text "PATH $port $min_max $transition\n" $report "\nEND PATH\n"
+    }
+  }
+}
+set out [open $::env(VIEW_PATHS) w]
+puts -nonewline $out $text
+close $out
+puts "timer paths: $::env(VIEW_TIMER) at $::env(VIEW_CORNER), [llength $::env(VIEW_PROBE_PORTS)] ports written to $::env(VIEW_PATHS)"
