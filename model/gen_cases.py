@@ -66,7 +66,7 @@ class Stream:
         assert self.segment < 255
         return self.segment
 
-    def add(self, quad, idle=0, drain=False, probe=False):
+    def add(self, quad, idle=0, drain=False, probe=False, misses=None):
         assert self.segment_open
         assert 0 <= idle < 256
         named = len(quad.named_lines())
@@ -77,6 +77,9 @@ class Stream:
                    | (named << 10)
                    | (passes << 12)
                    | (self.segment << 16))
+        # Round-robin prediction: bit 26 set, bits 24 and 25 for lines 0 and 1
+        if misses is not None:
+            control |= (int(misses[0]) << 24) | (int(misses[1]) << 25) | (1 << 26)
         self.entries.append((control, quad))
 
     def tag(self):
@@ -698,6 +701,161 @@ def case_regport():
     return stream
 
 
+def predicted(stream, victims, quad, skipped=(), idle=0, drain=True):
+    """Adds a quad with the misses that the round-robin rule gives it."""
+    taken = victims.look_up(quad.named_lines(), skipped)
+    new_lines = {line for line, _, _ in taken}
+    named0, named1 = quad.named()
+    miss0 = named0 and quad.line0 in new_lines
+    miss1 = named1 and quad.line1 in new_lines and not (named0 and quad.line1 == quad.line0)
+    assert int(miss0) + int(miss1) == len(taken)
+    stream.add(quad, idle=idle, drain=drain, misses=(miss0, miss1))
+    return taken
+
+
+def hit_and_new(stream, hit, new):
+    """Quad that names a resident line and a new one, either way round."""
+    lanes = 1 + stream.random.randrange(LANES - 1)
+    if stream.random.random() < 0.5:
+        return split_quad(stream, hit, new, lanes)
+    return split_quad(stream, new, hit, lanes)
+
+
+def one_line(stream, line):
+    kind = stream.random.randrange(3)
+    if kind == 0:
+        return line0_only(stream, line, stream.random.randrange(64))
+    if kind == 1:
+        return line1_only(stream, line, stream.random.randrange(64))
+    return split_quad(stream, line, line, 1 + stream.random.randrange(LANES - 1))
+
+
+def replacement_stream(stream, victims, allocations):
+    """Quads one at a time until `allocations` lines have been allocated.
+
+    Hits go mostly to the lines at and just ahead of the group pointers and to
+    lines allocated lately, and misses to lines replaced lately, which is where
+    a wrong victim order changes the outcome. A quad that hits the candidate of
+    the first group in order and allocates one line passes over its own hit
+    line.
+    """
+    rng = stream.random
+    replaced = []
+    allocated = []
+    passed_over = 0
+    by_group = [0] * tl1_ref.GROUPS
+    kinds = ["pass_over", "other_hit", "two_new", "one_new", "replaced", "near", "recent"]
+    weights = [20, 8, 10, 14, 18, 20, 10]
+    while sum(by_group) < allocations:
+        full = all(line is not None for line in victims.lines)
+        kind = rng.choices(kinds, weights)[0]
+        if kind in ("pass_over", "other_hit") and not full:
+            kind = "recent" if allocated else "two_new"
+        if kind == "replaced" and not replaced:
+            kind = "one_new"
+        if kind == "recent" and not allocated:
+            kind = "two_new"
+
+        if kind == "pass_over":
+            hit = victims.lines[victims.first_candidate()]
+            quad = hit_and_new(stream, hit, stream.new_line())
+            passed_over += 1
+        elif kind == "other_hit":
+            group = (victims.next_group + 1 + rng.randrange(tl1_ref.GROUPS - 1)) % tl1_ref.GROUPS
+            quad = hit_and_new(stream, victims.lines[victims.candidate(group)], stream.new_line())
+        elif kind == "two_new":
+            quad = split_quad(stream, stream.new_line(), stream.new_line(), 1 + rng.randrange(LANES - 1))
+        elif kind == "one_new":
+            quad = one_line(stream, stream.new_line())
+        elif kind == "replaced":
+            line = rng.choice(replaced[-12:])
+            other = rng.random()
+            if other < 0.4:
+                quad = one_line(stream, line)
+            elif other < 0.7 and len(replaced) > 1:
+                second = rng.choice([item for item in replaced[-12:] if item != line] or [stream.new_line()])
+                quad = split_quad(stream, line, second, 1 + rng.randrange(LANES - 1))
+            else:
+                quad = hit_and_new(stream, rng.choice(allocated[-8:]), line)
+        else:
+            if kind == "near":
+                group = rng.randrange(tl1_ref.GROUPS)
+                slot = (victims.pointer[group] + tl1_ref.GROUPS * rng.randrange(3)) % tl1_ref.TAG_LINES
+                line = victims.lines[slot]
+            else:
+                line = rng.choice(allocated[-8:])
+            if line is None:
+                line = rng.choice(allocated)
+            if rng.random() < 0.5:
+                quad = one_line(stream, line)
+            else:
+                quad = split_quad(stream, line, rng.choice(allocated[-16:]), 1 + rng.randrange(LANES - 1))
+
+        for line, slot, old in predicted(stream, victims, quad):
+            by_group[slot % tl1_ref.GROUPS] += 1
+            allocated.append(line)
+            if line in replaced:
+                replaced.remove(line)
+            if old is not None:
+                replaced.append(old)
+    return by_group, passed_over
+
+
+def table_row(stream, victims, behind):
+    """65th line after a reset, as the Adamant-TL1 Interface Specification,
+    section 4, tabulates it, then probes.
+
+    Lines named again are probed one quad at a time, those still resident
+    first, so that each probe of a replaced line allocates after all the hits.
+    """
+    first_lines = stream.new_lines(64)
+    stream.start_segment()
+    for index in range(0, 64, 2):
+        predicted(stream, victims, split_quad(stream, first_lines[index], first_lines[index + 1]))
+
+    stream.start_segment()
+    skipped = ()
+    if behind:
+        predicted(stream, victims, line0_only(stream, first_lines[0], 40))
+        skipped = {victims.slot_of(first_lines[0])}
+    new_lines = stream.new_lines(5)
+    slots = [slot for _, slot, _ in predicted(stream, victims, split_quad(stream, first_lines[0], new_lines[0]),
+                                              skipped, drain=not behind)]
+    for line in new_lines[1:]:
+        slots += [slot for _, slot, _ in predicted(stream, victims, line0_only(stream, line, 3))]
+    assert slots == ([4, 1, 2, 3, 8] if behind else [1, 2, 3, 0, 5]), slots
+
+    probes = first_lines[:12] + new_lines
+    for line in sorted(probes, key=lambda line: not victims.resident(line)):
+        predicted(stream, victims, line0_only(stream, line, 17))
+
+
+def case_replacement():
+    stream = Stream("replacement", 20)
+    victims = tl1_ref.RoundRobinVictims()
+
+    # Round robin from reset, one quad at a time: 512 lines allocated, about
+    # eight rounds of every group's pointer
+    stream.start_segment()
+    by_group, passed_over = replacement_stream(stream, victims, 8 * tl1_ref.TAG_LINES)
+    assert min(by_group) >= 7 * tl1_ref.TAG_LINES // tl1_ref.GROUPS, by_group
+    assert passed_over >= 60, passed_over
+
+    # Interface table, first row: the quad on slot 0 alone
+    victims.reset()
+    table_row(stream, victims, behind=False)
+
+    # Second row: right behind a quad that also hit slot 0
+    victims.reset()
+    table_row(stream, victims, behind=True)
+
+    # Pseudo-random policy, back to back over more lines than the array holds
+    stream.start_segment()
+    pool = stream.new_lines(100)
+    random_traffic(stream, 300, pool, 48, idle_share=0.2, drain_share=0.0, wide_share=0.5)
+    return stream
+
+
 def case_tap():
     stream = Stream("tap", 18)
     texture = Texture(stream.new_lines(12), 4)
@@ -733,6 +891,7 @@ CASES = {
     "regport": case_regport,
     "tap": case_tap,
     "mbist": case_mbist,
+    "replacement": case_replacement,
 }
 
 

@@ -143,6 +143,74 @@ def stream_counts(quads):
 
 
 # -----------------------------------------------------------------------------
+# Round-robin victims
+# -----------------------------------------------------------------------------
+
+TAG_LINES = 64
+GROUPS    = 4
+
+
+class RoundRobinVictims:
+    """Line slots of the tag array under the round-robin policy.
+
+    The rule is that of the Adamant-TL1 Interface Specification, section 4.
+    Slots form four groups by slot modulo 4, each with a pointer. Every quad is
+    looked up against the candidates of the cycle before its lookup, one a
+    group: the first slot at or after the pointer, in steps of four, that is
+    not in `skipped` (lines pinned, or hit or taken by the quad in lookup, in
+    that cycle). New lines take the candidates in group order from the group
+    after the last victim's, passing over the quad's own hit lines.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.lines = [None] * TAG_LINES
+        self.pointer = list(range(GROUPS))
+        self.next_group = 0
+
+    def slot_of(self, line):
+        return self.lines.index(line) if line in self.lines else None
+
+    def resident(self, line):
+        return line in self.lines
+
+    def candidate(self, group, skipped=()):
+        for step in range(TAG_LINES // GROUPS):
+            slot = (self.pointer[group] + GROUPS * step) % TAG_LINES
+            if slot not in skipped:
+                return slot
+        return None
+
+    def first_candidate(self, skipped=()):
+        """Slot that a quad with one new line and no hit would take."""
+        return self.candidate(self.next_group, skipped)
+
+    def look_up(self, named_lines, skipped=()):
+        """Victim slot of each new line, line 0 first: [(line, slot, old line)]."""
+        hit_slots = {self.slot_of(line) for line in named_lines if self.resident(line)}
+        new_lines = [line for line in named_lines if not self.resident(line)]
+        taken = []
+        for step in range(GROUPS):
+            if len(taken) == len(new_lines):
+                break
+            group = (self.next_group + step) % GROUPS
+            slot = self.candidate(group, skipped)
+            if slot is None or slot in hit_slots:
+                continue
+            taken.append((group, slot))
+        assert len(taken) == len(new_lines), "no victim for a new line"
+        result = []
+        for line, (group, slot) in zip(new_lines, taken):
+            result.append((line, slot, self.lines[slot]))
+            self.lines[slot] = line
+            self.pointer[group] = (slot + GROUPS) % TAG_LINES
+            self.next_group = (group + 1) % GROUPS
+        return result
+
+
+# -----------------------------------------------------------------------------
 # Self-test
 # -----------------------------------------------------------------------------
 
@@ -189,6 +257,30 @@ def self_test(inject_error=False):
     check("equal lines counted once", Quad(3, 3, two_lines, 0).named_lines(), [3])
     check("line 1 unnamed", Quad(1, 2, four_rows, 0).named_lines(), [1])
     check("line 0 unnamed", Quad(1, 2, [(True, 0)] * LANES, 0).named_lines(), [2])
+
+    # Round robin: slot order from reset, then the two rows of the 65th line
+    def filled():
+        victims = RoundRobinVictims()
+        slots = []
+        for index in range(0, 64, 2):
+            slots += [slot for _, slot, _ in victims.look_up([1000 + index, 1001 + index])]
+        return victims, slots
+
+    victims, slots = filled()
+    check("first 64 victims", slots, list(range(64)))
+    first = victims.look_up([1000, 2000])
+    later = [victims.look_up([2001 + index])[0][1] for index in range(4)]
+    check("65th line, alone", (first[0][1], later), (1, [2, 3, 0, 5]))
+    check("65th line replaces slot 1's line", first[0][2], 1001)
+
+    victims, _ = filled()
+    first = victims.look_up([1000, 2000], skipped={0})
+    later = [victims.look_up([2001 + index])[0][1] for index in range(4)]
+    check("65th line behind a hit on slot 0", (first[0][1], later), (4, [1, 2, 3, 8]))
+
+    victims, _ = filled()
+    check("two new lines, line 0 first", [slot for _, slot, _ in victims.look_up([3000, 3001])], [0, 1])
+    check("next group after line 1's victim", victims.first_candidate(), 2)
 
     # Deliberate fault
     if inject_error:

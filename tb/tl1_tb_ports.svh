@@ -114,6 +114,21 @@
     return int'(quad_word[index][199:192]);
   endfunction
 
+  // Misses that the round-robin rule predicts, for quads that carry them
+  function automatic bit quad_predicted(input int index);
+    return quad_word[index][202];
+  endfunction
+
+  function automatic int quad_predicted_misses(input int index);
+    return int'(quad_word[index][200]) + int'(quad_word[index][201]);
+  endfunction
+
+  function automatic logic [23:0] quad_predicted_line(input int index, input int count);
+    if (quad_word[index][200] && count == 0)
+      return quad_word[index][175:152];
+    return quad_word[index][151:128];
+  endfunction
+
   function automatic logic [23:0] quad_line0(input int index);
     return quad_word[index][175:152];
   endfunction
@@ -294,9 +309,14 @@
   int          lines_done;
   int          lines_requested;
 
+  // Miss requests made by each quad with a prediction
+  int      predicted_requests [MAX_QUADS];
+  int      last_predicted_owner;
+
   // Counts since the last core reset or counter clear
   longint  named_since_clear;
   longint  misses_since_clear;
+  longint  predicted_misses_since_clear;
   longint  output_stalls_since_clear;
   longint  extra_passes_since_clear;
   longint  fill_busy_cycles = 0;
@@ -338,10 +358,11 @@
   endfunction
 
   function automatic void clear_counts();
-    named_since_clear         = 0;
-    misses_since_clear        = 0;
-    output_stalls_since_clear = 0;
-    extra_passes_since_clear  = 0;
+    named_since_clear            = 0;
+    misses_since_clear           = 0;
+    predicted_misses_since_clear = 0;
+    output_stalls_since_clear    = 0;
+    extra_passes_since_clear     = 0;
   endfunction
 
   function automatic void reset_models();
@@ -383,7 +404,9 @@
     for (int i = 0; i < MAX_QUADS; i++) begin
       accept_edge[i] = -1;
       retire_edge[i] = -1;
+      predicted_requests[i] = 0;
     end
+    last_predicted_owner = -1;
     clear_counts();
   endtask
 
@@ -404,6 +427,10 @@
     retire_edge[index] = -1;
     named_since_clear = named_since_clear + quad_named(index);
     extra_passes_since_clear = extra_passes_since_clear + quad_passes(index) - 1;
+    if (quad_predicted(index)) begin
+      predicted_requests[index] = 0;
+      predicted_misses_since_clear = predicted_misses_since_clear + quad_predicted_misses(index);
+    end
     if (tex_hold_after_accept >= 0) begin
       tex_hold_until = edge_number + tex_hold_after_accept;
       tex_hold_after_accept = -1;
@@ -460,6 +487,7 @@
     if (!owner)
       report_error($sformatf("miss request for line %h with tag %h, which no outstanding quad of that tag names",
                              sampled_miss_line, sampled_miss_tag));
+    check_predicted_request();
     if (owed_count >= OWED_SIZE) begin
       report_error("more lines owed than the L2 model holds");
       return;
@@ -475,6 +503,32 @@
     owed_count = owed_count + 1;
     lines_requested = lines_requested + 1;
     misses_since_clear = misses_since_clear + 1;
+  endfunction
+
+  // The owner is the outstanding quad of the request's tag that names the line
+  function automatic void check_predicted_request();
+    int index;
+    int made;
+    index = -1;
+    for (int k = 0; k < queue_count; k++) begin
+      if (quad_tag(queue_index[(queue_head + k) % QUEUE_SIZE]) == sampled_miss_tag
+          && quad_names(queue_index[(queue_head + k) % QUEUE_SIZE], sampled_miss_line))
+        index = queue_index[(queue_head + k) % QUEUE_SIZE];
+    end
+    if (index < 0 || !quad_predicted(index))
+      return;
+    if (index < last_predicted_owner)
+      report_error($sformatf("miss request for line %h of quad %0d after a request of the later quad %0d",
+                             sampled_miss_line, index, last_predicted_owner));
+    last_predicted_owner = index;
+    made = predicted_requests[index];
+    predicted_requests[index] = made + 1;
+    if (made >= quad_predicted_misses(index))
+      report_error($sformatf("miss request for line %h of quad %0d (segment %0d), which the round-robin rule holds resident",
+                             sampled_miss_line, index, quad_segment(index)));
+    else if (sampled_miss_line !== quad_predicted_line(index, made))
+      report_error($sformatf("miss request for line %h of quad %0d (segment %0d), where the round-robin rule predicts line %h",
+                             sampled_miss_line, index, quad_segment(index), quad_predicted_line(index, made)));
   endfunction
 
   function automatic void deliver_beat(input longint edge_number);

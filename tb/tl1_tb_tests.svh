@@ -801,6 +801,104 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // replacement: victim order under round robin, counter sum under the
+  // pseudo-random policy
+  // ---------------------------------------------------------------------------
+
+  localparam int SEGMENT_ROUND_ROBIN   = 0;
+  localparam int SEGMENT_ROW1_WARM     = 1;
+  localparam int SEGMENT_ROW1          = 2;
+  localparam int SEGMENT_ROW2_WARM     = 3;
+  localparam int SEGMENT_ROW2          = 4;
+  localparam int SEGMENT_PSEUDO_RANDOM = 5;
+  localparam int REPLACEMENT_LATENCY   = 10;
+  localparam int TAG_LINES             = 64;
+
+  // rst_n low for four reg_clk cycles, as the interface requires
+  localparam int REPLACEMENT_RESET_CYCLES = 45;
+
+  // The case gives every quad of a round-robin segment the lines that it must
+  // request. A quad that requests a line it was not given is reported at the
+  // request, and one that leaves a given line unrequested here.
+  task automatic check_predictions(input int segment, input string what);
+    int first;
+    int last;
+    int misses;
+    first  = segment_first[segment];
+    last   = segment_end[segment];
+    misses = 0;
+    for (int i = first; i < last; i++) begin
+      if (!quad_predicted(i))
+        fatal_error($sformatf("%s: quad %0d carries no round-robin prediction", what, i));
+      if (accept_edge[i] < 0 || retire_edge[i] < 0)
+        fatal_error($sformatf("%s: quad %0d never returned", what, i));
+      if (quad_drain(i) && i > first && accept_edge[i] <= retire_edge[i - 1])
+        fatal_error($sformatf("%s: quad %0d was taken before quad %0d left, so it was not alone", what, i, i - 1));
+      if (predicted_requests[i] < quad_predicted_misses(i))
+        report_error($sformatf("%s: quad %0d made %0d miss requests, the round-robin rule predicts %0d, the first missing for line %h",
+                               what, i, predicted_requests[i], quad_predicted_misses(i),
+                               quad_predicted_line(i, predicted_requests[i])));
+      misses = misses + quad_predicted_misses(i);
+    end
+    $display("%s: %0d quads, %0d lines predicted to miss", what, last - first, misses);
+  endtask
+
+  task automatic replacement_segment(input int segment, input string what);
+    clear_counters();
+    play_drained(segment);
+    check_predictions(segment, what);
+    reg_expect(REG_LINE_MISSES, 32'(predicted_misses_since_clear), {what, ": LINE_MISSES against the round-robin rule"});
+    reg_expect(REG_LINE_HITS, 32'(named_since_clear - predicted_misses_since_clear),
+               {what, ": LINE_HITS against the round-robin rule"});
+    check_counters(what);
+  endtask
+
+  task automatic test_replacement();
+    int requested;
+    load_case("replacement");
+    power_up(1'b0);
+    latency_min = REPLACEMENT_LATENCY;
+    latency_max = REPLACEMENT_LATENCY;
+
+    // One quad at a time from reset, 512 lines allocated, about eight rounds
+    // of every group's pointer
+    replacement_segment(SEGMENT_ROUND_ROBIN, "round-robin stream");
+
+    // 65th line with the quad on slot 0 alone. The probes that follow show
+    // the table's slots 1, then 2, 3, 0 and 5 as hits and misses.
+    core_reset_quiet(REPLACEMENT_RESET_CYCLES);
+    replacement_segment(SEGMENT_ROW1_WARM, "first table row, 64 lines from reset");
+    replacement_segment(SEGMENT_ROW1, "first table row, quad on slot 0 alone");
+
+    // 65th line right behind a quad that also hit slot 0: slot 4, then 1, 2,
+    // 3 and 8
+    core_reset_quiet(REPLACEMENT_RESET_CYCLES);
+    replacement_segment(SEGMENT_ROW2_WARM, "second table row, 64 lines from reset");
+    replacement_segment(SEGMENT_ROW2, "second table row, quad behind a hit on slot 0");
+    if (accept_edge[segment_first[SEGMENT_ROW2] + 1] != accept_edge[segment_first[SEGMENT_ROW2]] + 1)
+      report_error($sformatf("second table row: the two quads on slot 0 were taken at edges %0d and %0d, not back to back",
+                             accept_edge[segment_first[SEGMENT_ROW2]], accept_edge[segment_first[SEGMENT_ROW2] + 1]));
+
+    // Pseudo-random: the sum alone is fixed
+    reg_write_word(REG_POLICY, 32'h1);
+    reg_expect(REG_POLICY, 32'h1, "policy set to pseudo-random");
+    clear_counters();
+    requested         = lines_requested;
+    latency_min       = 10;
+    latency_max       = 60;
+    request_gap_share = 32;
+    tex_ready_share   = 200;
+    play_drained(SEGMENT_PSEUDO_RANDOM);
+    request_gap_share = 0;
+    tex_ready_share   = 256;
+    if (lines_requested - requested <= TAG_LINES)
+      report_error($sformatf("pseudo-random stream: %0d lines requested, no more than the tag array holds",
+                             lines_requested - requested));
+    check_counters("pseudo-random stream");
+    reg_write_word(REG_POLICY, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // core_reset: rst_n alone in mid-traffic
   // ---------------------------------------------------------------------------
 
@@ -1355,17 +1453,18 @@
     clock_ready = 1'b1;
     $display("run %s seed %0d clock %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "hits":       test_hits();
-      "fills":      test_fills();
-      "latency":    test_latency();
-      "workload":   test_workload();
-      "random":     test_random();
-      "directed":   test_directed();
-      "core_reset": test_core_reset();
-      "regport":    test_regport();
-      "tap":        test_tap();
-      "mbist":      test_mbist();
-      default:      fatal_error($sformatf("unknown test '%s'", test_name));
+      "hits":        test_hits();
+      "fills":       test_fills();
+      "latency":     test_latency();
+      "workload":    test_workload();
+      "random":      test_random();
+      "directed":    test_directed();
+      "replacement": test_replacement();
+      "core_reset":  test_core_reset();
+      "regport":     test_regport();
+      "tap":         test_tap();
+      "mbist":       test_mbist();
+      default:       fatal_error($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
   end
