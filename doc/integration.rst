@@ -11,6 +11,11 @@ whose outline was fixed at RTL freeze. Signal pins sit on the south and west
 edges only, and the north and east edges carry none. The ports and their
 protocols are given in the Adamant-TL1 Interface Specification.
 
+These notes describe release 1.0, commit 689495e. Its record run r21 built
+the same layout as the closing run r18 of commit 9bbef97, byte for byte in
+the final DEF and netlist, and recorded the same figures, so figures named
+after r18 below hold for the release layout.
+
 1.1 Outline
 -----------
 
@@ -1144,7 +1149,9 @@ compared after the derates of 1.05 (late) and 0.95 (early). An arc fails the
 check when it is more than 2 ps easier than the block, or more than 10 ps
 harder. The table gives the largest difference of each kind on the final layout
 of run r18 (commit 9bbef97), with the parasitics of the sign-off run's
-extraction. A positive difference is a larger requirement or a later output in
+extraction; the views of the release layout (run r23, on the build of the
+record run r21, the same layout byte for byte) gave the same comparison
+reports byte for byte. A positive difference is a larger requirement or a later output in
 the model.
 
 .. list-table::
@@ -1233,8 +1240,10 @@ buffer is 2.66 ps slower there. Both timers name their delay calculator
 ``dmp_ceff_elmore``, and the place-and-route tool's timer has no other: asked
 for any of OpenSTA's other calculators, it keeps its own. The parasitics are
 not the cause: with the place-and-route tool's own extraction the same four
-arcs failed, by up to 4.73 ps. The figures are those of the probe on the
-views of run r20 (the layout of r18).
+arcs failed, by up to 4.73 ps. The figures are those of run r23, ``make
+view-timers`` after ``make views`` on the build of the record run r21 (the
+release layout); at TT the same gate gives ``tex_valid`` 430.74 ps in
+OpenSTA against 427.56 ps, and the model 428.11 ps.
 
 Three ways to bring the model within tolerance were tried and failed: the
 sign-off extraction in place of the router's, OpenSTA's own model writer
