@@ -25,3 +25,4 @@ r19,release,56.1,0.0,5.6,0,0,17535.6,97289,e40500b,r19_release.rst
 r20,views,,,,,,,,bd05b43,r20_views.rst
 r21,signoff,56.1,0.0,5.6,0,0,17535.6,97289,689495e,r21_release_record.rst
 r23,views,,,,,,,,6509265,r23_views.rst
+r24,bench,,,,,,,,0ba7380,r24_replacement_bench.rst

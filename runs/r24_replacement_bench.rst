@@ -1,0 +1,44 @@
+=============================================================
+r24 Bench and gate-level runs with the replacement-order case
+=============================================================
+
+1 Run
+=====
+
+After release 1.0 the bench gained the run ``replacement`` (commit 0ba7380),
+which checks the round-robin replacement order at the ports (Adamant-TL1
+Design Review, row WS-5). A clone of 0ba7380 ran ``signoff run -j 4
+signoff/tl1.toml --only bench,gatesim --out build/signoff/tl1_post`` on a copy
+of the build of the record run r21, whose final netlist is the release's.
+It started at 20:24 UTC, beside the release run r22, and ended with exit 0
+after 1,673 s.
+
+2 Result
+========
+
+The command's lines::
+
+    PASS  bench        18 of 18 items passed, 177 s
+    PASS  gatesim      26 of 26 items passed, 1668 s
+    figures: bench_hit_quads_per_kcycle=1000 bench_cycles=3348 bench_fill_cycles_per_line=8 bench_fill_cycles_per_line_cold=20.11 ...
+    SIGNOFF PARTIAL tl1 (not signed off): 2 passed; not run: lock, design, coverage, mutants, ...
+
+The bench check counts one item more than in r21 (18 against 17) and the
+gate-level check two more (26 against 24): the new run passed on the RTL, on
+the synthesized netlist and on the final netlist of the release. The bench's
+figures are unchanged, since they come from the other runs.
+
+Before it, the testbench's own script (``tb/run_bench.sh``, Verilator) ran
+all 13 runs, the new one included, and each passed (16.8 s in all, 2.8 s for
+``replacement``); four mutations of the victim choice in a scratch copy of
+the RTL each failed the new run: the pointer moved to the victim's slot, the
+group order started at the victim's group, candidates kept the lines of the
+quad in lookup, and a passed-over candidate moved its group's pointer.
+
+3 Not checked
+=============
+
+The coverage and mutant checks were not run here with the new run; CI runs
+them. The case does not cover victims in back-to-back traffic beyond the
+second row of the interface's table, pinned lines in the drained stream, or
+a ``POLICY`` write while quads are in flight.
