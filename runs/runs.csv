@@ -24,5 +24,6 @@ r18,signoff,56.1,0.0,5.6,0,0,17535.6,97289,9bbef97,r18_closing_signoff.rst
 r19,release,56.1,0.0,5.6,0,0,17535.6,97289,e40500b,r19_release.rst
 r20,views,,,,,,,,bd05b43,r20_views.rst
 r21,signoff,56.1,0.0,5.6,0,0,17535.6,97289,689495e,r21_release_record.rst
+r22,release,56.1,0.0,5.6,0,0,17535.6,97289,689495e,r22_release.rst
 r23,views,,,,,,,,6509265,r23_views.rst
 r24,bench,,,,,,,,0ba7380,r24_replacement_bench.rst

@@ -14,7 +14,8 @@ macros and 77,445 synthesized cells.
 ![Final layout](doc/layout.png)
 
 The picture, drawn by `make picture`, shows the final layout of commit
-9bbef97 (run record r18) as placement density, without wires: the reorder
+9bbef97 (run record r18), which is the release layout (r21 rebuilt it byte for
+byte), as placement density, without wires: the reorder
 macros in a row over the texel pins on the south edge with the crossbar's
 write-data regions in their channels, the banks in the north-east, and the
 register port and test pins on the west edge. The global-route congestion
@@ -23,72 +24,76 @@ maps before and after the closure work are `doc/congestion_r13.png` and
 
 ## Release 1.0
 
-Release 1.0 of tl1 is made again from one commit, so that both of its runs
-start from a clean checkout of the same commit: the commit that brings this
-paragraph. Its design, constraints and flow are those of commit 9bbef97; the
-commits after that one change records, documents, the hand-off views' scripts
-and the sign-off command's thread count only. The runs of this commit are
-`make signoff SIGNOFF_ARGS=--record` with an empty build folder (r21) and then
-`signoff run -j 8 signoff/tl1.toml --release` on the same build (r22); their
-records land after this commit. Until they do, the figures of this README are
-those of the first release candidate, commit e40500b:
+Release 1.0 of tl1 is commit **689495e**. Its design, constraints and flow
+are those of commit 9bbef97, the commit of the closing run r18; the commits
+between change the sign-off target's thread count (eight checks at a time),
+records and documents only. It is **not signed off**: no run of it ends in
+SIGNOFF PASS, because the own cold 1:1 fill goal misses its bound by 0.11
+cycles a line, the one row of `signoff/pending`. Both of its runs started from
+a clean checkout of 689495e, on one build:
 
-- **r18**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-  commit 9bbef97, ended **SIGNOFF OPEN** (27 passed; open: goals) after 186
-  minutes, with every own check passing; its figures are in
-  `runs/signoff.csv` and the table below.
-- **r19**, `signoff run -j 8 signoff/tl1.toml --release` from a clean checkout
-  of commit e40500b on r18's build, ended **SIGNOFF FAIL** (28 passed; failed:
-  goals) after 107 minutes: the release bars let nothing stay open, and the
-  cold fill goal is the only failure (`runs/r19_release.rst`).
+- **r21**, `make signoff SIGNOFF_ARGS=--record` with an empty build folder,
+  ended **SIGNOFF OPEN** (27 passed; open: goals) after 102 minutes, with
+  every own check passing. The layout equals r18's byte for byte (final DEF
+  and netlist), and every figure that it recorded equals r18's in
+  `runs/signoff.csv` (`runs/r21_release_record.rst`).
+- **r22**, `signoff run -j 8 signoff/tl1.toml --release` on r21's build,
+  ended **SIGNOFF FAIL** (28 passed; failed: goals) after 110 minutes: the
+  release bars let nothing stay open, and the cold fill goal is the only
+  failure; the record check passed 25 of 25 (`runs/r22_release.rst`).
 
-Release 1.0 is **not signed off**: no run of it ends in SIGNOFF PASS, because
-the own cold 1:1 fill goal misses its bound by 0.11 cycles a line, the one row
-of `signoff/pending`.
+A first candidate, commit e40500b (record run r18 from 9bbef97, release run
+r19, which also failed on the cold fill goal alone), is superseded, since its
+two runs came from different commits.
 
 The hand-off views are built by `make views` after the flow and a sign-off
 run of the same layout (it reads that run's parasitics and IR figures) into
 `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF of
 each corner, self-contained SDC of each mode, pin order, bump map and the IR
-report at 1.25 times peak power, each read back. `make views` from a clean clone of bd05b43 on a copy of
-r18's build (run record r20, 44 minutes) kept every flow stage, and every
-read-back passed; the comparison of the Liberty models with the block's
-own timing fails on four arcs, the models being up to 3.97 ps easier on
-`tex_valid` and `fill_ready` (Adamant-TL1 Integration Notes, section 8.1).
-The views' scripts were completed after e40500b (f122558, 5f11b2d), without
-a change to any file that the flow or the sign-off command reads; build them
-from the repository's head. `doc/release.rst` gives the release's contents,
-tool versions, figures, open items and known weaknesses, and
-`doc/integration.rst` the integration notes.
+report at 1.25 times peak power, each read back. **r23**, `make views` from a
+clean clone of 6509265 on a copy of r21's build, took 49 minutes and kept
+every flow stage; every read-back passed, and the comparison of the Liberty
+models with the block's own timing fails on four arcs, the models being up to
+3.97 ps easier on `tex_valid` and `fill_ready`. `make view-timers` then
+showed the cause: the models stand within 0.6 ps of the place-and-route
+tool's own timing, and that timer reads the output slew of an x1 gate on a
+resistive net 20 to 30 ps apart from the sign-off timer (Adamant-TL1
+Integration Notes, section 8.1; `runs/r23_views.rst`). The views' scripts
+gained that diagnosis after 689495e, without a change to any file that the
+flow or the sign-off command reads; build them from the repository's head.
+`doc/release.rst` gives the release's contents, tool versions, figures, open
+items and known weaknesses, and `doc/integration.rst` the integration notes.
+
+After the release, the bench gained the run `replacement`, which checks the
+round-robin replacement order at the ports (commit 0ba7380). No sign-off run
+of the release includes it; the sign-off command's bench and gate-level
+checks with it passed 18 of 18 and 26 of 26 on r21's build (run record r24),
+and CI runs it.
 
 ## Status
 
-The frozen RTL runs from synthesis to a routed, filled GDS at full size, and
-the closure work of this milestone (records r14 to r18 under `runs/`) brought
-the project's clock-tree check and global routing within their bounds.
+The frozen RTL runs from synthesis to a routed, filled GDS at full size. The
+closure work (records r14 to r18 under `runs/`) brought the project's
+clock-tree check and global routing within their bounds, and the release runs
+r21 and r22 of commit 689495e repeated that layout from a clean checkout.
+The figures of this README come from r21 (commit 689495e) unless a row names
+another run.
 
 - **r16**, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-  commit 3f21a9f, ended **SIGNOFF FAIL** after 177 minutes: 22 checks passed;
-  the electrical check failed on one item, `trst_n` reaching a register's
-  reset pin with no buffer between; the clock, constraint, constrained and
-  exception checks ended in ERROR because the functional mode's timing audit
-  at SS had not finished within the command's 60 minutes while a second
-  sign-off run shared the machine; and the goals are open on the cold 1:1
-  fill figure, as `signoff/pending` lists. The project's own checks (scan
-  shift, reset from an unknown state, Vt mix, clock trees) all passed.
-- **r17**, the same from a clean checkout of commit 737049a, which gives input
-  ports their buffer back after the repairs of global routing, was cut off
-  about three hours in, when the machine was shut down during the memory-BIST
-  timing audit: it has no verdict. Every check that had finished passed, the
-  electrical check with 19 of 19 items (`runs/r17_closing_signoff.rst`).
-- **r18**, the same from a clean checkout of commit 9bbef97 (r17's design,
-  with the sign-off command's time-outs doubled), ended **SIGNOFF OPEN**
-  after 186 minutes: 27 checks passed, and the goals check is open on the cold
-  1:1 fill figure alone, the one row of `signoff/pending`. The project's own
-  checks (scan shift, reset from an unknown state, Vt mix, clock trees) all
-  passed, `clk` skew 38.3 ps at SS against 40. Global routing ended with no
-  overflow and detailed routing with no violation. `runs/signoff.csv` holds
-  r18's figures (`runs/r18_closing_signoff.rst`).
+  commit 3f21a9f, ended **SIGNOFF FAIL** after 177 minutes: the electrical
+  check failed on `trst_n` reaching a register's reset pin with no buffer
+  between, and four timing checks ended in ERROR when the functional mode's
+  audit at SS outran the command's 60 minutes beside a second sign-off run.
+- **r17**, from commit 737049a, which gives input ports their buffer back
+  after the repairs of global routing, was cut off by a shutdown of the
+  machine and has no verdict (`runs/r17_closing_signoff.rst`).
+- **r18**, from commit 9bbef97 (r17's design, the sign-off command's
+  time-outs doubled), ended **SIGNOFF OPEN** after 186 minutes: 27 checks
+  passed, the goals check open on the cold 1:1 fill figure alone, every own
+  check passing, `clk` skew 38.3 ps at SS against 40, no global-route overflow
+  and no routing violation (`runs/r18_closing_signoff.rst`).
+- **r21**, from the release commit 689495e, repeated r18's layout and figures
+  (above).
 
 No run of this milestone has ended in SIGNOFF PASS; the last one was r13 of
 commit d09aba4, before the fill figures were measured in the steady state.
@@ -125,14 +130,17 @@ Open:
   that could shorten the settling were wrong or gained nothing (r14). The
   figure over a window of N lines opened at the first full cycle is about
   20 + 6/N;
-- the release bars: r19 fails on the cold fill goal above, so release 1.0 is
-  not signed off;
+- the release bars: the release run r22 fails on the cold fill goal
+  above, so release 1.0 is not signed off;
 - the hand-off views' model comparison: four arcs at SS and TT are easier
   than the block by more than the 2 ps allowed (up to 3.97 ps, `tex_valid`
-  and `fill_ready`); the place-and-route tool's timer, which writes the
-  models, and the sign-off timer time those two outputs differently. The
-  sign-off extraction in the models and the sign-off timer's own model writer
-  were both tried (Adamant-TL1 Integration Notes, section 8.1);
+  and `fill_ready`). The models equal the place-and-route tool's own timing
+  within 0.6 ps; that timer and the sign-off timer read the output slew of
+  the x1 gate on each path 20 to 30 ps apart (r23). Three attempts failed:
+  the sign-off extraction in the models, the sign-off timer's own model
+  writer, and the sign-off timer's delay calculators in the place-and-route
+  tool, which keeps its own. Stronger drivers on the two nets are left to a
+  later release (Adamant-TL1 Integration Notes, section 8.1);
 - the clock skew of 38.3 ps at SS (r18) leaves 1.7 ps under the bound. The tree
   builder's own skew varied from 24 to 48 ps between placements of the
   trials, so a change to placement can push it over (r15);
@@ -144,7 +152,9 @@ Open:
   (Adamant-TL1 Specification, section 11.4), so no test can catch it; a check
   that the queue never takes a fourth entry stands in the script's bench only,
   because it binds into the RTL;
-- no bench case checks the replacement order itself (review row WS-5);
+- the bench's run `replacement`, which checks the replacement order itself
+  (review row WS-5), came after the release: no sign-off run of the release
+  includes it;
 - the block has 77,445 cells against the estimate of 47,000 (ceiling 94,000),
   because of the wait store; moving its selects into the reorder rows is the
   first recovery to study after the release (review row WS-2);
@@ -169,30 +179,32 @@ waits for L2 (Adamant-TL1 Specification, section 11.10).
 
 ## Targets and results
 
-The table gives each target against the figure of the closing run, r18:
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 9bbef97,
-whose figures stand in `runs/signoff.csv`.
+The table gives each target against the figure of the release's record run,
+r21: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+689495e, whose figures stand in `runs/signoff.csv`. Every item of its report
+reads as in the closing run r18 of the same layout, so the figures are r18's
+as well.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, slack at least 0 | +56.1 ps (func), +60.5 ps (mbist), +4567.7 ps (shift, `clk` at 100 MHz) | sign-off slack, r18 |
-| Hold at FF, TT and SS, 8 ps uncertainty | at least 0 | +5.6 ps (FF), +12.4 ps (TT), +17.8 ps (SS) | sign-off slack, r18 |
-| Register port, scan shift and TAP clocks | 100 MHz each | met in every mode | sign-off slack, r18 |
-| Sustained conflict-free hits | at least 1000 quads per 1000 cycles | 1000 | bench run test=hits, r18 |
-| Sustained fills | at most 8 cycles a line | 8.00 | bench run test=fills, r18 |
-| Hit latency, empty buffer, one to four passes | at most 10 cycles | 10 | bench run test=latency, r18 |
-| Cold 2:1 minified fill rate (own goal), steady state | at most 8 cycles a line | 8.00 over 47 lines | bench run test=fills, r14, r18 |
-| Cold 1:1 fill rate (own goal, the banks' bound), steady state | at most 20 cycles a line | **20.11** over 53 lines, pending | bench run test=fills, r14, r18 |
-| Size | about 47,000 instances, at most 94,000 | 77,445 cells synthesized | sign-off size, r18 |
-| Starting utilization, outline | 46%, 1.5:1, long side south; die 52,037 um2 | 46.00%, core 272.592 x 183.600 um, die 52,037.3 um2 | sign-off size and goals, r18 |
-| Static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the simulated power) | 1.21% VDD, 1.25% VSS at the simulated power, so 1.52% and 1.56% at 1.25 times (estimates, on estimated macro power) | sign-off ir, r18 |
-| Signal layers, routing, DRC, LVS | M1 to M7, M8 and M9 power, clean | as specified, 0 routing violations, DRC and LVS pass | sign-off routing, drc, lvs, r18 |
-| Global-route overflow (own) | none | 0 tracks at the end of global routing (1,549 in r13) | flow of r18 |
-| Clock skew of `clk`, extracted (own) | at most 40 ps | 38.3 ps SS, 29.7 ps TT, 28.1 ps FF (54.9 ps in r13) | own clock check on r18's layout |
-| Coverage | 90% of lines and branches | passed | sign-off coverage, r18 |
-| Mutants | 85% of 30, 70% of 20 in control | passed; one unreachable mutant survives | sign-off mutants, r18 |
-| Own checks: scan shift, reset, Vt mix | all chains, known outputs, SLVT at most 25% | pass; SLVT 1.29% of 97,289 cells | `make checks`, r18 |
-| Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r18; `make equiv` in CI |
+| Core clock, setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | 1.0 GHz, slack at least 0 | +56.1 ps (func), +60.5 ps (mbist), +4567.7 ps (shift, `clk` at 100 MHz) | sign-off slack, r21 |
+| Hold at FF, TT and SS, 8 ps uncertainty | at least 0 | +5.6 ps (FF), +12.4 ps (TT), +17.8 ps (SS) | sign-off slack, r21 |
+| Register port, scan shift and TAP clocks | 100 MHz each | met in every mode | sign-off slack, r21 |
+| Sustained conflict-free hits | at least 1000 quads per 1000 cycles | 1000 | bench run test=hits, r21 |
+| Sustained fills | at most 8 cycles a line | 8.00 | bench run test=fills, r21 |
+| Hit latency, empty buffer, one to four passes | at most 10 cycles | 10 | bench run test=latency, r21 |
+| Cold 2:1 minified fill rate (own goal), steady state | at most 8 cycles a line | 8.00 over 47 lines | bench run test=fills, r14, r21 |
+| Cold 1:1 fill rate (own goal, the banks' bound), steady state | at most 20 cycles a line | **20.11** over 53 lines, pending | bench run test=fills, r14, r21 |
+| Size | about 47,000 instances, at most 94,000 | 77,445 cells synthesized | sign-off size, r21 |
+| Starting utilization, outline | 46%, 1.5:1, long side south; die 52,037 um2 | 46.00%, core 272.592 x 183.600 um, die 52,037.3 um2 | sign-off size and goals, r21 |
+| Static IR drop per rail at 1.25 times peak | at most 3% (2.4% at the simulated power) | 1.21% VDD, 1.25% VSS at the simulated power, so 1.52% and 1.56% at 1.25 times (estimates, on estimated macro power) | sign-off ir, r21 |
+| Signal layers, routing, DRC, LVS | M1 to M7, M8 and M9 power, clean | as specified, 0 routing violations, DRC and LVS pass | sign-off routing, drc, lvs, r21 |
+| Global-route overflow (own) | none | 0 tracks at the end of global routing (1,549 in r13) | flow of r21 |
+| Clock skew of `clk`, extracted (own) | at most 40 ps | 38.3 ps SS, 29.7 ps TT, 28.1 ps FF (54.9 ps in r13) | own clock check, r21 (SS); r18 (TT, FF) |
+| Coverage | 90% of lines and branches | passed | sign-off coverage, r21 |
+| Mutants | 85% of 30, 70% of 20 in control | passed; one unreachable mutant survives | sign-off mutants, r21 |
+| Own checks: scan shift, reset, Vt mix | all chains, known outputs, SLVT at most 25% | pass; SLVT 1.29% of 97,289 cells | `make checks`, r21 |
+| Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r21; `make equiv` in CI |
 
 Macro timing and the macros' share of power rest on the kit's typical-only
 macro views, and are estimates. The design is a single flat level, so flat
@@ -233,6 +245,7 @@ Other targets:
 | `make picture`, `make congestion-picture` | The layout and the global-route congestion map of a stage, into `build/picture` |
 | `make signoff` | The flow to GDS, the whole sign-off run and the own checks; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make views` | After the flow and a sign-off run of the same layout: the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF of each corner, self-contained SDC of each mode, pin order, bump map, IR report at 1.25 times peak) into `build/views`, each read back, the models compared with the block's own timing, and `build/views/README.txt` listing them |
+| `make view-timers` | After `make views`: the worst paths to the ports that the model comparison names (`tex_valid`, `fill_ready`), stage by stage in the sign-off timer and in the place-and-route tool's timer, side by side in `build/views/timer_paths_CORNER.txt` |
 
 The flow needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, OpenROAD-flow-scripts with its ASAP7 platform, Verilator,
