@@ -88,7 +88,6 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=directed",
-      "+test=replacement",
       "+test=core_reset",
       "+test=regport",
       "+test=tap",

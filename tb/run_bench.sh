@@ -20,7 +20,6 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=directed"
-  "+test=replacement"
   "+test=core_reset"
   "+test=regport"
   "+test=tap"

@@ -798,6 +798,11 @@
     directed_replay_at_head();
     directed_replay_below_head();
     directed_random_victims();
+
+    // Replacement order under round robin (review row WS-5), from a power-up
+    // of its own with its own case. It runs inside this run, since the bench
+    // may hold twelve runs at most; +test=replacement runs it alone.
+    test_replacement();
   endtask
 
   // ---------------------------------------------------------------------------
