@@ -458,3 +458,16 @@ checkout of commit 9bbef97, which is the layout of release 1.0:
   tracks in r13, and ``clk`` skew 38.3 ps at SS against 54.9 (r18).
 - WS-4 and WS-5: the documents as corrected; the bench's 17 runs passed
   (r18).
+
+After release 1.0 the bench gained a case that checks the slot order itself
+at the ports (row WS-5): a reference of the rule of Adamant-TL1 Interface
+Specification, section 4 Ordering, predicts which lines each of 634 quads,
+sent one at a time from reset, must request from L2, and the bench checks
+every miss request against it, in order, with ``LINE_HITS`` and
+``LINE_MISSES``; both rows of that section's table are directed cases. It
+runs at the end of the run ``directed``. It passed on the RTL of the release,
+and as a run of its own on the release's synthesized and final netlists (run
+record r24); as a run of its own it failed on four mutations of the victim
+choice made in a scratch copy of the RTL. No sign-off run of release 1.0
+includes it: the record run r21 and the release run r22 ran from the release
+commit, before it.

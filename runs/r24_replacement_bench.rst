@@ -42,3 +42,20 @@ The coverage and mutant checks were not run here with the new run; CI runs
 them. The case does not cover victims in back-to-back traffic beyond the
 second row of the interface's table, pinned lines in the drained stream, or
 a ``POLICY`` write while quads are in flight.
+
+4 After the run
+===============
+
+The bench may hold twelve runs at most, and the thirteenth made the sign-off
+command's design check fail in CI on a clean clone of f8d5aff (``fail
+bench/runs: 13 runs (at most 12)``), which r24, run with ``--only
+bench,gatesim``, did not include. The case was therefore moved to the end of
+the run ``directed``, as a power-up of its own with its own case file; the
+run list and the bench's plusargs are back to twelve runs. The testbench's
+script then ran ``directed`` alone on the RTL and it passed in 6.66 s (5.57 s
+before the case). With the victim-choice mutations 1 (pointer at the victim's
+slot) and 3 (candidates that keep the quad in lookup's lines) in scratch
+copies of the RTL, ``directed`` failed, in its earlier victim cases and on an
+RTL assertion respectively, before it reached the new case. The gate-level
+check was not run again on the folded run; r24's results above are those of
+the case as a run of its own.

@@ -64,11 +64,13 @@ flow or the sign-off command reads; build them from the repository's head.
 `doc/release.rst` gives the release's contents, tool versions, figures, open
 items and known weaknesses, and `doc/integration.rst` the integration notes.
 
-After the release, the bench gained the run `replacement`, which checks the
-round-robin replacement order at the ports (commit 0ba7380). No sign-off run
-of the release includes it; the sign-off command's bench and gate-level
-checks with it passed 18 of 18 and 26 of 26 on r21's build (run record r24),
-and CI runs it.
+After the release, the bench gained a case that checks the round-robin
+replacement order at the ports (commit 0ba7380). No sign-off run of the
+release includes it. As a run of its own, `replacement`, the sign-off
+command's bench and gate-level checks with it passed 18 of 18 and 26 of 26 on
+r21's build (run record r24), but the bench may hold twelve runs at most, and
+CI's design check failed on the thirteenth; the case now runs at the end of
+the run `directed`, which passed with it in 6.7 s (run record r24).
 
 ## Status
 
@@ -152,9 +154,10 @@ Open:
   (Adamant-TL1 Specification, section 11.4), so no test can catch it; a check
   that the queue never takes a fourth entry stands in the script's bench only,
   because it binds into the RTL;
-- the bench's run `replacement`, which checks the replacement order itself
-  (review row WS-5), came after the release: no sign-off run of the release
-  includes it;
+- the bench's case that checks the replacement order itself (review row
+  WS-5, at the end of the run `directed`) came after the release: no
+  sign-off run of the release includes it, and the gate-level check ran it
+  only as a run of its own (r24);
 - the block has 77,445 cells against the estimate of 47,000 (ceiling 94,000),
   because of the wait store; moving its selects into the reorder rows is the
   first recovery to study after the release (review row WS-2);
