@@ -163,6 +163,9 @@ Open:
   first recovery to study after the release (review row WS-2);
 - the pipeline model's rules for the wait store (R10 to R13) were modelled at
   the same time as their RTL, not before it;
+- the capture cycle of scan is neither simulated nor a sign-off mode: the
+  scan check shifts the chains of the final netlist only, and no test
+  patterns exist; the Liberty models cover the functional mode only;
 - the fill-stream run prints the cold figure's miss as a `MISS` line and does
   not fail on it, since a failing run would stop the mutation and coverage
   checks; the sign-off goal judges the figure.
@@ -227,12 +230,13 @@ through global placement with the flow's own check, then the early sign-off
 run of the constraints and taps on the placed layout; once the first branch
 ends, it adds the equivalence proof of the placed netlist against the RTL and
 the floorplan and scan check. No check is left out. From a clean clone of
-commit 485a94b with an empty build folder and an empty HOME, on the shared
-15-core machine while the hand-off views were built beside it, `.ci/run`
-passed in 18 min 16 s: flow 135 s, sign-off function checks 567 s, early
-sign-off 961 s, equivalence 287 s, floorplan check 77 s (an earlier clean
-clone, of ef7f7c1 beside r18, passed in 17 min 15 s). Run one after another,
-the same checks had taken 33 min 47 s. Each step's log is in `build/ci`.
+commit c1f85a7 with an empty build folder and an empty HOME, on the shared
+15-core machine while a gate-level check of the sign-off command ran beside
+it, `.ci/run` passed in 19 min 56 s: flow 130 s, sign-off function checks
+723 s (lock, design, bench with its twelve runs, coverage, mutants), early
+sign-off 1,066 s, equivalence 321 s, floorplan check 73 s. The clean clone of
+f8d5aff before it failed the design check on a thirteenth bench run (run
+record r24). Run one after another, the same checks had taken 33 min 47 s. Each step's log is in `build/ci`.
 
 Other targets:
 
