@@ -465,9 +465,9 @@ Specification, section 4 Ordering, predicts which lines each of 634 quads,
 sent one at a time from reset, must request from L2, and the bench checks
 every miss request against it, in order, with ``LINE_HITS`` and
 ``LINE_MISSES``; both rows of that section's table are directed cases. It
-runs at the end of the run ``directed``. It passed on the RTL of the release,
-and as a run of its own on the release's synthesized and final netlists (run
-record r24); as a run of its own it failed on four mutations of the victim
+runs at the end of the run ``directed``, which passed with it on the RTL and
+on the release's synthesized and final netlists (run record r24); as a run of
+its own it failed on four mutations of the victim
 choice made in a scratch copy of the RTL. No sign-off run of release 1.0
 includes it: the record run r21 and the release run r22 ran from the release
 commit, before it.

@@ -56,6 +56,14 @@ script then ran ``directed`` alone on the RTL and it passed in 6.66 s (5.57 s
 before the case). With the victim-choice mutations 1 (pointer at the victim's
 slot) and 3 (candidates that keep the quad in lookup's lines) in scratch
 copies of the RTL, ``directed`` failed, in its earlier victim cases and on an
-RTL assertion respectively, before it reached the new case. The gate-level
-check was not run again on the folded run; r24's results above are those of
-the case as a run of its own.
+RTL assertion respectively, before it reached the new case. The same clone,
+brought to commit c1f85a7, then ran ``signoff run -j 4 signoff/tl1.toml
+--only design,bench,gatesim --out build/signoff/tl1_post2`` on the same
+build, beside CI, and ended with exit 0 after 1,642 s::
+
+    PASS  design       14 of 14 items passed, 60 s
+    PASS  bench        17 of 17 items passed, 161 s
+    PASS  gatesim      24 of 24 items passed, 1636 s
+
+so the run ``directed`` with the case passed on the RTL and on the release's
+synthesized and final netlists.
