@@ -11,7 +11,8 @@ empty build folder (a link to ``/var/cache``, made by hand), ran
 ``signoff run -j 8 signoff/tl1.toml --record``, then the project's own
 checks. The commit has the design, constraints and flow of 9bbef97, the
 commit of the closing run r18; it changes the sign-off target's thread count
-from four to eight and documents and records. The RTL is the frozen one of
+from four to eight, the hand-off views' scripts, documents and records, none
+of which the flow reads. The RTL is the frozen one of
 42d8d57. The run started at 17:28 UTC and ended with exit 0 at 19:09:50 UTC,
 after 102 minutes: about 6 minutes of flow and 96 minutes of the sign-off
 command (5,743 s; its timing audits at SS ran side by side and ended together

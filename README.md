@@ -27,7 +27,8 @@ maps before and after the closure work are `doc/congestion_r13.png` and
 Release 1.0 of tl1 is commit **689495e**. Its design, constraints and flow
 are those of commit 9bbef97, the commit of the closing run r18; the commits
 between change the sign-off target's thread count (eight checks at a time),
-records and documents only. It is **not signed off**: no run of it ends in
+the hand-off views' scripts (with their bad inputs in `make checks-bad`),
+records and documents only, none of which the flow reads. It is **not signed off**: no run of it ends in
 SIGNOFF PASS, because the own cold 1:1 fill goal misses its bound by 0.11
 cycles a line, the one row of `signoff/pending`. Both of its runs started from
 a clean checkout of 689495e, on one build:
