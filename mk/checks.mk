@@ -11,6 +11,8 @@ FLOW_REPORTS  := build/flow/orfs/reports/asap7/tl1/base
 
 SCAN_NETLIST  ?= build/flow/tl1_final.v
 SCAN_CHAINS   ?= $(FLOW_REPORTS)/scan_chains.txt
+CAPTURE_NETLIST ?= build/flow/tl1_final.v
+CAPTURE_SYNTH   ?= build/flow/synth/tl1.v
 XPROP_NETLIST ?= build/flow/synth/tl1.v
 VT_NETLIST    ?= build/flow/tl1_final.v
 CLOCK_DEF     ?= build/flow/tl1_final.def
@@ -20,8 +22,8 @@ CLOCK_SDC     ?= flow/constraints/tl1_func.sdc
 # The tree's own skew bound in the flow settings
 CLOCK_SKEW_PS        ?= $(shell sed -n 's/^export CTS_ARGS.*-max_skew \([0-9.]*\).*/\1/p' flow/config.mk)
 
-.PHONY: checks check-scan check-xprop check-vt check-clocks checks-bad
-checks: check-scan check-xprop check-vt check-clocks
+.PHONY: checks check-scan check-capture check-xprop check-vt check-clocks checks-bad
+checks: check-scan check-capture check-xprop check-vt check-clocks
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -29,6 +31,10 @@ checks: check-scan check-xprop check-vt check-clocks
 
 check-scan:
 	$(PYTHON) tools/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(CHECKS_BUILD)/scan
+
+check-capture:
+	$(PYTHON) tools/scan_capture.py $(CAPTURE_NETLIST) $(CAPTURE_SYNTH) --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_BUILD)/capture
 
 check-xprop:
 	$(PYTHON) tools/xprop.py --out $(CHECKS_BUILD)/xprop
@@ -78,6 +84,15 @@ checks-bad:
 	grep 'FAIL port tex_ready has no arc in the model' $(CHECKS_BUILD)/model_arcs_bad.log
 	! $(PYTHON) flow/views/timer_paths.py tests/cases/timer_paths_bad.txt tests/cases/timer_paths_bad.txt \
 	  > $(CHECKS_BUILD)/timer_paths_bad.log 2>&1
-	grep 'timer paths: FAIL tests/cases/timer_paths_bad.txt:32: the path tex_valid max rise has no stages' \
+	grep 'timer paths: FAIL tests/cases/timer_paths_bad.txt:33: the path tex_valid max rise has no stages' \
 	  $(CHECKS_BUILD)/timer_paths_bad.log
+	rm -rf $(CHECKS_BUILD)/capture_bad
+	mkdir -p $(CHECKS_BUILD)/capture_bad
+	$(PYTHON) tests/cases/capture_fault.py $(CAPTURE_NETLIST) $(CAPTURE_SYNTH) --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_BUILD)/capture_bad/tl1_final_fault.v > $(CHECKS_BUILD)/capture_bad/fault.txt
+	! $(PYTHON) tools/scan_capture.py $(CHECKS_BUILD)/capture_bad/tl1_final_fault.v $(CAPTURE_SYNTH) \
+	  --chains $(SCAN_CHAINS) --patterns clk --out $(CHECKS_BUILD)/capture_bad > $(CHECKS_BUILD)/capture_bad/check.log 2>&1
+	grep 'capture: FAIL, [1-9][0-9]* of [0-9]* compared flops differ' $(CHECKS_BUILD)/capture_bad/check.log
+	flop=$$(sed -n 's/^capture fault: .*, drives D of //p' $(CHECKS_BUILD)/capture_bad/fault.txt); \
+	  test -n "$$flop" && grep -F " $$flop: " $(CHECKS_BUILD)/capture_bad/mismatches.txt
 	@echo "checks-bad: every check failed on its bad input"

@@ -112,14 +112,17 @@ view-timing:
 
 # The worst paths to the ports that the model comparison names, in the
 # sign-off timer and in the router's timer that writes the models, side by
-# side; a diagnosis after `make views`, not one of its checks.
+# side; a diagnosis after `make views`, not one of its checks. VIEW_RESIZE,
+# pairs of instance and cell, resizes cells in both sessions on the same
+# parasitics, to judge a change of drive before it is made in the layout.
 VIEW_PROBE_PORTS ?= tex_valid fill_ready
+VIEW_RESIZE      ?=
 .PHONY: view-timers
 view-timers:
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
 	  export VIEW_LIBS="$(call corner_libs,$$corner)" VIEW_NETLIST=$(VIEWS)/tl1.v VIEW_SPEF=$(VIEWS)/tl1_$$corner.spef \
-	    VIEW_SDC=$(VIEW_WORK)/tl1_model.sdc VIEW_CORNER=$$corner VIEW_PROBE_PORTS='$(VIEW_PROBE_PORTS)'; \
+	    VIEW_SDC=$(VIEW_WORK)/tl1_model.sdc VIEW_CORNER=$$corner VIEW_PROBE_PORTS='$(VIEW_PROBE_PORTS)' VIEW_RESIZE='$(VIEW_RESIZE)'; \
 	  VIEW_TIMER=sign-off VIEW_PATHS=$(VIEW_WORK)/paths_signoff_$$corner.txt \
 	    sta -no_splash -threads 1 -exit flow/views/timer_paths.tcl > $(VIEW_LOGS)/paths_signoff_$$corner.log 2>&1 & signoff=$$!; \
 	  VIEW_TIMER=router VIEW_PATHS=$(VIEW_WORK)/paths_router_$$corner.txt \

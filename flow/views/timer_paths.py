@@ -28,6 +28,7 @@ def read(path):
     """The stages of each path in a report, keyed by port, type and transition."""
     paths = {}
     timer = None
+    resized = None
     current = None
     stages = None
     in_data = False
@@ -37,6 +38,9 @@ def read(path):
             text = line.rstrip("\n")
             if text.startswith("# timer "):
                 timer = text[len("# timer "):]
+                continue
+            if text.startswith("# resized"):
+                resized = text[len("# resized"):].split()
                 continue
             match = PATH.match(text)
             if match:
@@ -83,19 +87,26 @@ def read(path):
         raise ReportError(f"{path}: the path {' '.join(current)} has no END PATH")
     if timer is None:
         raise ReportError(f"{path}: no '# timer' line")
+    if resized is None:
+        raise ReportError(f"{path}: no '# resized' line")
     if not paths:
         raise ReportError(f"{path}: no path")
-    return timer, paths
+    return timer, resized, paths
 
 
 def compare(reference_path, other_path, stages_shown):
-    reference_timer, reference = read(reference_path)
-    other_timer, other = read(other_path)
+    reference_timer, reference_resized, reference = read(reference_path)
+    other_timer, other_resized, other = read(other_path)
+    if reference_resized != other_resized:
+        raise ReportError(f"the reports resize different cells: {reference_resized} and {other_resized}")
     if set(reference) != set(other):
         missing = sorted(set(reference) ^ set(other))
         raise ReportError(f"the reports hold different paths: {missing}")
-    lines = [f"Worst paths in two timers: A = {reference_timer}, B = {other_timer}; times in ps, B - A",
-             ""]
+    lines = [f"Worst paths in two timers: A = {reference_timer}, B = {other_timer}; times in ps, B - A"]
+    if reference_resized:
+        pairs = zip(reference_resized[0::2], reference_resized[1::2])
+        lines.append("Resized in both sessions: " + ", ".join(f"{inst} to {cell}" for inst, cell in pairs))
+    lines.append("")
     for key in sorted(reference):
         a, b = reference[key], other[key]
         pins_a = [stage["pin"] for stage in a["stages"]]

@@ -21,6 +21,35 @@ read_verilog $::env(VIEW_NETLIST)
 link_design tl1
 read_spef $::env(VIEW_SPEF)
 
+# An experiment may resize cells before timing, in both timers' sessions and
+# on the same parasitics: VIEW_RESIZE holds pairs of instance and cell. The
+# report names them, and the comparison holds the two reports to one list.
+set resized {}
+if {[info exists ::env(VIEW_RESIZE)]} {
+  set resized $::env(VIEW_RESIZE)
+}
+if {[llength $resized] % 2} {
+  puts "timer paths: FAIL VIEW_RESIZE needs pairs of instance and cell: $resized"
+  exit 1
+}
+foreach {instance cell} $resized {
+  set found [get_cells -quiet $instance]
+  if {[llength $found] != 1} {
+    puts "timer paths: FAIL no instance $instance"
+    exit 1
+  }
+  if {![llength [get_lib_cells -quiet */$cell]]} {
+    puts "timer paths: FAIL no library cell $cell"
+    exit 1
+  }
+  replace_cell $found $cell
+  set now [get_property [get_cells $instance] ref_name]
+  if {$now ne $cell} {
+    puts "timer paths: FAIL $instance is $now after its resize to $cell"
+    exit 1
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
@@ -29,6 +58,7 @@ set_propagated_clock [all_clocks]
 # redirection closed a file that stayed open across it.
 set text "# Worst paths of tl1 at $::env(VIEW_CORNER) to $::env(VIEW_PROBE_PORTS)\n"
 append text "# timer $::env(VIEW_TIMER)\n"
+append text "# resized $resized\n"
 foreach port $::env(VIEW_PROBE_PORTS) {
   foreach min_max {max min} {
     foreach transition {rise fall} {
