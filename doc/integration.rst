@@ -1247,9 +1247,17 @@ OpenSTA against 427.56 ps, and the model 428.11 ps.
 
 Three ways to bring the model within tolerance were tried and failed: the
 sign-off extraction in place of the router's, OpenSTA's own model writer
-(below), and the router's timer with OpenSTA's delay calculators. Drivers of
-more than one drive on the two nets would shorten the slews on which the
-timers differ; that is a change to the layout, left to a later release.
+(below), and the router's timer with OpenSTA's delay calculators. A fourth,
+stronger drivers on the two gates, was judged before any change to the
+layout: ``make view-timers`` with ``VIEW_RESIZE`` resized the NAND2x1 to a
+NAND2x2 and the AOI21x1 to its faster threshold flavour in both timers, on
+the same parasitics (run record r25). Both slews fell, but the timers stayed
+about 27 ps apart on the NAND gate's net, and the differences between the
+timers' arrivals at SS grew from -4.48 and -2.27 ps to -5.64 and -3.24 ps on
+the late ``tex_valid`` paths while the early
+``fill_ready`` path fell only from +2.63 to +2.38 ps. The timers disagree on a gate's slew
+into a resistive net whatever the gate's drive, so the release layout is
+kept, and the chip allows the amounts above on the two ports.
 
 OpenSTA's own model writer was run at SS on the same netlist, parasitics and
 constraints, and the comparison found 4,444 faults in its model. It writes no

@@ -143,8 +143,11 @@ Open:
   the x1 gate on each path 20 to 30 ps apart (r23). Three attempts failed:
   the sign-off extraction in the models, the sign-off timer's own model
   writer, and the sign-off timer's delay calculators in the place-and-route
-  tool, which keeps its own. Stronger drivers on the two nets are left to a
-  later release (Adamant-TL1 Integration Notes, section 8.1);
+  tool, which keeps its own. A fourth, stronger drivers on the two gates,
+  judged in both timers on the release layout's parasitics, widened their
+  largest difference at a port from 4.48 to 5.64 ps (r25), so the release
+  layout stands
+  (Adamant-TL1 Integration Notes, section 8.1);
 - the clock skew of 38.3 ps at SS (r18) leaves 1.7 ps under the bound. The tree
   builder's own skew varied from 24 to 48 ps between placements of the
   trials, so a change to placement can push it over (r15);
