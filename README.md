@@ -257,7 +257,7 @@ Other targets:
 | `make picture`, `make congestion-picture` | The layout and the global-route congestion map of a stage, into `build/picture` |
 | `make signoff` | The flow to GDS, the whole sign-off run and the own checks; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make views` | After the flow and a sign-off run of the same layout: the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF of each corner, self-contained SDC of each mode, pin order, bump map, IR report at 1.25 times peak) into `build/views`, each read back, the models compared with the block's own timing, and `build/views/README.txt` listing them |
-| `make view-timers` | After `make views`: the worst paths to the ports that the model comparison names (`tex_valid`, `fill_ready`), stage by stage in the sign-off timer and in the place-and-route tool's timer, side by side in `build/views/timer_paths_CORNER.txt` |
+| `make view-timers` | After `make views`: the worst paths to the ports that the model comparison names (`tex_valid`, `fill_ready`), stage by stage in the sign-off timer and in the place-and-route tool's timer, side by side in `build/views/timer_paths_CORNER.txt`; `VIEW_RESIZE='INSTANCE CELL ...'` resizes cells in both sessions on the same parasitics |
 
 The flow needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, OpenROAD-flow-scripts with its ASAP7 platform, Verilator,
