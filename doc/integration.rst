@@ -905,8 +905,15 @@ from sign-off timing.
        capture cycle
      - 16 chains, 26,385 flops, passed on the layout of run record r13
    * - Scan capture
-     - Not simulated. No test patterns have been generated
-     - 
+     - The project's scan capture check (added after the release) loads a
+       random state through all sixteen chains of the final netlist, sets
+       ``scan_en`` low and the other inputs at random, pulses one clock
+       once and unloads the chains, against the synthesized netlist with the
+       same state, inputs and macro read data deposited; eight patterns,
+       three of them with one reset pin low over the capture. No test
+       patterns have been generated and fault coverage is not measured
+     - 0 of 211,080 chain-flop values and 0 of 112 others differ, none
+       unknown; passed on the release layout in run record r27
    * - Memory BIST, clean
      - Bench run test=mbist, on the RTL in the bench check, and on the
        synthesized and final netlists in the sign-off gate-level simulation,
@@ -1050,9 +1057,10 @@ The table gives the known limits with the run that measured each.
      - The deck ran on a share of the die's windows
      - r13
    * - Scan
-     - Shift is simulated on the final netlist, capture is not, and no test
-       patterns exist (section 6.6)
-     - r13
+     - Shift and a random-state capture are simulated on the final netlist,
+       zero-delay, and no test patterns or fault coverage exist (section
+       6.6)
+     - r13, r27
    * - Parasitics
      - The kit holds one extraction model, so one extraction serves every
        corner

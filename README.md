@@ -66,13 +66,17 @@ flow or the sign-off command reads; build them from the repository's head.
 items and known weaknesses, and `doc/integration.rst` the integration notes.
 
 After the release, the bench gained a case that checks the round-robin
-replacement order at the ports (commit 0ba7380). No sign-off run of the
-release includes it. As a run of its own, `replacement`, the sign-off
-command's bench and gate-level checks with it passed 18 of 18 and 26 of 26 on
-r21's build (run record r24), but the bench may hold twelve runs at most, and
-CI's design check failed on the thirteenth; the case now runs at the end of
-the run `directed`, with which the design, bench and gate-level checks passed
-on r21's build (run record r24).
+replacement order at the ports (commit 0ba7380), at the end of the run
+`directed`, since the bench may hold twelve runs at most (run record r24).
+No run of the release commit includes it; **r26**, `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit 4242cdc, which has the
+release's design, constraints and flow, rebuilt the release layout byte for
+byte and ended **SIGNOFF OPEN** (27 passed; open: goals) with every recorded
+figure unchanged and every own check passing, the case passing in its bench
+and gate-level checks (`runs/r26_head_record.rst`). After the release, too,
+the project gained a scan capture check of the final netlist (run record
+r27, below), and a fourth attempt on the views' model differences, stronger
+drivers on the two gates, failed (r25).
 
 ## Status
 
@@ -160,17 +164,22 @@ Open:
   that the queue never takes a fourth entry stands in the script's bench only,
   because it binds into the RTL;
 - the bench's case that checks the replacement order itself (review row
-  WS-5, at the end of the run `directed`) came after the release: no
-  whole sign-off run of the release includes it; the sign-off command's
-  bench and gate-level checks passed with it on the release netlists (r24);
+  WS-5, at the end of the run `directed`) came after the release: no run of
+  the release commit includes it, and the whole run r26 of 4242cdc, with the
+  release's design, passed with it;
 - the block has 77,445 cells against the estimate of 47,000 (ceiling 94,000),
   because of the wait store; moving its selects into the reorder rows is the
   first recovery to study after the release (review row WS-2);
 - the pipeline model's rules for the wait store (R10 to R13) were modelled at
   the same time as their RTL, not before it;
-- the capture cycle of scan is neither simulated nor a sign-off mode: the
-  scan check shifts the chains of the final netlist only, and no test
-  patterns exist; the Liberty models cover the functional mode only;
+- scan capture is not a sign-off mode, and no test patterns or fault
+  coverage exist. The own capture check (after the release, r27) loads eight
+  random states through the chains of the final netlist, captures once on
+  `clk`, `reg_clk` or `tck` and unloads, in zero-delay simulation against
+  the synthesized netlist; most core flops sit behind clock gates that a
+  random state leaves closed, so a capture changes 319 to 891 of them on
+  `clk`, and 11,538 with `rst_n` low. The Liberty models cover the
+  functional mode only;
 - the fill-stream run prints the cold figure's miss as a `MISS` line and does
   not fail on it, since a failing run would stop the mutation and coverage
   checks; the sign-off goal judges the figure.
@@ -215,6 +224,7 @@ as well.
 | Coverage | 90% of lines and branches | passed | sign-off coverage, r21 |
 | Mutants | 85% of 30, 70% of 20 in control | passed; one unreachable mutant survives | sign-off mutants, r21 |
 | Own checks: scan shift, reset, Vt mix | all chains, known outputs, SLVT at most 25% | pass; SLVT 1.29% of 97,289 cells | `make checks`, r21 |
+| Own check: scan capture (after the release) | every flop as in the synthesized netlist | 8 patterns, 211,080 chain-flop values and 112 others compared, 0 unknown, 0 differ | `make check-capture`, r27 on r26's build |
 | Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r21; `make equiv` in CI |
 
 Macro timing and the macros' share of power rest on the kit's typical-only
@@ -252,7 +262,7 @@ Other targets:
 | `tb/run_bench.sh` | Every testbench run in Verilator, with the output-queue depth check bound into the RTL, which the sign-off command's bench leaves out |
 | `make model` | The Murphi models of the L2 messages and the pipeline (needs the Debian package rumur) |
 | `make equiv` | The equivalence proof of the placed netlist against the RTL, with each clock-gate copy checked against its gate |
-| `make checks`, `make checks-bad` | The project's own checks (scan shift, reset from an unknown state, Vt mix, clock trees), and each of the project's checks on a bad input |
+| `make checks`, `make checks-bad` | The project's own checks (scan shift, scan capture, reset from an unknown state, Vt mix, clock trees), and each of the project's checks on a bad input |
 | `make triage STAGE=cts`, `make triage TRIAGE_SIGNOFF=1` | Worst setup paths at SS and hold paths at FF by start and end unit, with the shares of cell, wire and skew, of a stage or of the last sign-off run |
 | `make picture`, `make congestion-picture` | The layout and the global-route congestion map of a stage, into `build/picture` |
 | `make signoff` | The flow to GDS, the whole sign-off run and the own checks; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
