@@ -203,3 +203,59 @@ max    = 8
 [[goal]]
 figure = "bench_fill_cycles_per_line_cold"
 max    = 20
+
+# ------------------------------------------------------------------------------
+# Faults special to this design
+# ------------------------------------------------------------------------------
+
+# Each is planted in a copy of the project and its build, and must make a
+# check or test fail that passes on the clean copy. The checks are the
+# project's own, beside the command's, and the bench's case of the
+# replacement order (Adamant-TL1 Design Review, row WS-5).
+
+# The round-robin pointer stays on the victim's slot
+[[fault]]
+patch = "tests/faults/victim_pointer_stays.patch"
+fails = "bench"
+
+# The capture check: one gate ahead of an ungated core flop inverted in the
+# final netlist
+[[fault]]
+name    = "capture_inverted_gate"
+build   = "python3 tests/cases/capture_fault.py build/flow/tl1_final.v build/flow/synth/tl1.v --out build/flow/tl1_final.v"
+command = "make check-capture"
+says    = "compared flops differ"
+needs   = ["build/flow/tl1_final.v", "build/flow/synth/tl1.v", "build/flow/orfs/reports/asap7/tl1/base/scan_chains.txt"]
+
+# The scan shift check: two flops of a chain trade places
+[[fault]]
+name    = "scan_flops_swapped"
+build   = "python3 tests/faults/scan_swap.py build/flow/tl1_final.v"
+command = "make check-scan"
+says    = "SCAN FAIL"
+needs   = ["build/flow/tl1_final.v", "build/flow/orfs/reports/asap7/tl1/base/scan_chains.txt"]
+
+# The reset check: the owed-line count left without its reset
+[[fault]]
+name    = "xprop_lost_reset"
+patch   = "tests/cases/xprop_lost_reset.patch"
+command = "make check-xprop"
+says    = "fill_ready is unknown"
+needs   = ["build/flow/synth/tl1.v"]
+
+# The Vt mix check: a netlist with 30% SLVT cells
+[[fault]]
+name    = "vt_over_limit"
+build   = "cp tests/cases/vt_over_limit.v build/flow/tl1_final.v"
+command = "make check-vt"
+says    = "vt: FAIL"
+needs   = ["build/flow/tl1_final.v"]
+
+# The clock-tree check: one gated leaf net of the clock a hundred times as
+# resistive in the extracted parasitics
+[[fault]]
+name    = "clock_net_resistance"
+build   = "python3 tests/faults/clock_net_resistance.py build/flow/orfs/results/asap7/tl1/base/6_final.spef"
+command = "make check-clocks"
+says    = "FAIL, skew"
+needs   = ["build/flow/tl1_final.def", "build/flow/orfs/results/asap7/tl1/base/6_final.spef"]
