@@ -30,3 +30,4 @@ r24,bench,,,,,,,,0ba7380,r24_replacement_bench.rst
 r25,views,,,,,,,,cd1655b,r25_view_drivers.rst
 r26,signoff,56.1,0.0,5.6,0,0,17535.6,97289,4242cdc,r26_head_record.rst
 r27,checks,,,,,,,,68dca0d,r27_capture.rst
+r28,faults,,,,,,,,0244831,r28_faults.rst
