@@ -470,4 +470,7 @@ on the release's synthesized and final netlists (run record r24); as a run of
 its own it failed on four mutations of the victim
 choice made in a scratch copy of the RTL. No sign-off run of release 1.0
 includes it: the record run r21 and the release run r22 ran from the release
-commit, before it.
+commit, before it. The whole run r26 of commit 4242cdc, with the release's
+design, passed with it, and the sign-off command's faults check plants one
+of those mutations, the pointer left on the victim's slot, which the run
+``directed`` catches (run record r28).

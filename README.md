@@ -75,8 +75,10 @@ byte and ended **SIGNOFF OPEN** (27 passed; open: goals) with every recorded
 figure unchanged and every own check passing, the case passing in its bench
 and gate-level checks (`runs/r26_head_record.rst`). After the release, too,
 the project gained a scan capture check of the final netlist (run record
-r27, below), and a fourth attempt on the views' model differences, stronger
-drivers on the two gates, failed (r25).
+r27, below), the sign-off command's faults check gained six faults of this
+design, each planted in a copy of the project, which it passed 6 of 6 on
+r26's build (r28), and a fourth attempt on the views' model differences,
+stronger drivers on the two gates, failed (r25).
 
 ## Status
 
