@@ -104,6 +104,8 @@ another run.
   and no routing violation (`runs/r18_closing_signoff.rst`).
 - **r21**, from the release commit 689495e, repeated r18's layout and figures
   (above).
+- **r26**, from commit 4242cdc (the release's design, with the
+  replacement-order case in the bench), repeated them again (above).
 
 No run of this milestone has ended in SIGNOFF PASS; the last one was r13 of
 commit d09aba4, before the fill figures were measured in the steady state.
