@@ -473,4 +473,4 @@ includes it: the record run r21 and the release run r22 ran from the release
 commit, before it. The whole run r26 of commit 4242cdc, with the release's
 design, passed with it, and the sign-off command's faults check plants one
 of those mutations, the pointer left on the victim's slot, which the run
-``directed`` catches (run record r28).
+``directed`` catches (run records r28 and r29).

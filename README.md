@@ -78,7 +78,13 @@ the project gained a scan capture check of the final netlist (run record
 r27, below), the sign-off command's faults check gained six faults of this
 design, each planted in a copy of the project, which it passed 6 of 6 on
 r26's build (r28), and a fourth attempt on the views' model differences,
-stronger drivers on the two gates, failed (r25).
+stronger drivers on the two gates, failed (r25). **r29**, `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit 7caeaf2 on a freshly
+replaced machine, is the first whole run with both: it ended **SIGNOFF OPEN**
+(28 passed, the faults check 6 of 6 among them; open: goals) after 122
+minutes, rebuilt the release layout byte for byte with every recorded figure
+unchanged, and every own check passed, the capture check among them
+(`runs/r29_whole_run_faults.rst`).
 
 ## Status
 
@@ -106,6 +112,9 @@ another run.
   (above).
 - **r26**, from commit 4242cdc (the release's design, with the
   replacement-order case in the bench), repeated them again (above).
+- **r29**, from commit 7caeaf2 (r26's, with the scan capture check and the
+  six planted faults), repeated them once more, with the faults check passed
+  and the capture check among the own checks (above).
 
 No run of this milestone has ended in SIGNOFF PASS; the last one was r13 of
 commit d09aba4, before the fill figures were measured in the steady state.
@@ -177,7 +186,7 @@ Open:
 - the pipeline model's rules for the wait store (R10 to R13) were modelled at
   the same time as their RTL, not before it;
 - scan capture is not a sign-off mode, and no test patterns or fault
-  coverage exist. The own capture check (after the release, r27) loads eight
+  coverage exist. The own capture check (after the release, r27, r29) loads eight
   random states through the chains of the final netlist, captures once on
   `clk`, `reg_clk` or `tck` and unloads, in zero-delay simulation against
   the synthesized netlist; most core flops sit behind clock gates that a
@@ -228,7 +237,7 @@ as well.
 | Coverage | 90% of lines and branches | passed | sign-off coverage, r21 |
 | Mutants | 85% of 30, 70% of 20 in control | passed; one unreachable mutant survives | sign-off mutants, r21 |
 | Own checks: scan shift, reset, Vt mix | all chains, known outputs, SLVT at most 25% | pass; SLVT 1.29% of 97,289 cells | `make checks`, r21 |
-| Own check: scan capture (after the release) | every flop as in the synthesized netlist | 8 patterns, 211,080 chain-flop values and 112 others compared, 0 unknown, 0 differ | `make check-capture`, r27 on r26's build |
+| Own check: scan capture (after the release) | every flop as in the synthesized netlist | 8 patterns, 211,080 chain-flop values and 112 others compared, 0 unknown, 0 differ | `make check-capture`, r27 on r26's build; r29 |
 | Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r21; `make equiv` in CI |
 
 Macro timing and the macros' share of power rest on the kit's typical-only
