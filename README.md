@@ -258,13 +258,14 @@ through global placement with the flow's own check, then the early sign-off
 run of the constraints and taps on the placed layout; once the first branch
 ends, it adds the equivalence proof of the placed netlist against the RTL and
 the floorplan and scan check. No check is left out. From a clean clone of
-commit c1f85a7 with an empty build folder and an empty HOME, on the shared
-15-core machine while a gate-level check of the sign-off command ran beside
-it, `.ci/run` passed in 19 min 56 s: flow 130 s, sign-off function checks
-723 s (lock, design, bench with its twelve runs, coverage, mutants), early
-sign-off 1,066 s, equivalence 321 s, floorplan check 73 s. The clean clone of
-f8d5aff before it failed the design check on a thirteenth bench run (run
-record r24). Run one after another, the same checks had taken 33 min 47 s. Each step's log is in `build/ci`.
+commit 7caeaf2 with an empty build folder and an empty HOME, on a freshly
+replaced 15-core machine while the hand-off views (three threads) were built
+beside it, `.ci/run` passed in 18 min 5 s: flow 151 s, sign-off function
+checks 802 s (lock, design, bench with its twelve runs, coverage, mutants),
+early sign-off 934 s, equivalence 269 s, floorplan check 69 s. The commits
+after 7caeaf2 change records and documents only. Before it, a clean clone of
+c1f85a7 passed in 19 min 56 s, and one of f8d5aff failed the design check on
+a thirteenth bench run (run record r24). Run one after another, the same checks had taken 33 min 47 s. Each step's log is in `build/ci`.
 
 Other targets:
 
