@@ -205,6 +205,21 @@ def rows_quad(stream, line0, line1, rows, banks=(0,), two_lines=False):
     return Quad(line0, line1, selects, stream.tag())
 
 
+def same_line_pair_quad(stream, line, first, second):
+    """Quad that names `line` as both lines, with lanes `first` and `second`
+    (first < second) on one row of bank 0 through different line selects and
+    every other lane on one row of bank 1: one pass, since both lines are one
+    slot. `first` reads through line 0 when the pair's sum is even."""
+    selects = []
+    for lane in range(LANES):
+        if lane == first or lane == second:
+            on_line1 = (lane == second) == ((first + second) % 2 == 0)
+            selects.append((on_line1, lane % 4))
+        else:
+            selects.append((False, 4 + lane % 4))
+    return Quad(line, line, selects, stream.tag())
+
+
 def random_selects(stream, line0, line1, line1_share):
     selects = [(stream.random.random() < line1_share, stream.random.randrange(64)) for _ in range(LANES)]
     return Quad(line0, line1, selects, stream.tag())
@@ -664,6 +679,13 @@ def case_regport():
         line0 = lines[stream.random.randrange(16)]
         line1 = lines[stream.random.randrange(16)]
         stream.add(random_selects(stream, line0, line1, 0.4), drain=index == 0)
+    # Both lines one address: for every pair of lanes, one pass in which the
+    # lanes name the same row through different line selects
+    for first in range(LANES):
+        for second in range(first + 1, LANES):
+            quad = same_line_pair_quad(stream, lines[(first + second) % 16], first, second)
+            assert quad.passes() == 1
+            stream.add(quad)
 
     # Output held long enough to fill the reorder buffer
     stream.start_segment()
@@ -830,6 +852,50 @@ def table_row(stream, victims, behind):
         predicted(stream, victims, line0_only(stream, line, 17))
 
 
+def pinned_group(stream, victims):
+    """Group 0 with every line pinned, after 64 lines from reset.
+
+    Sixteen quads each hit one line of group 0 and wait on one shared new line,
+    three idle cycles apart, so that all sixteen lines of group 0 have a quad
+    that still has to read them. Six quads with two new lines follow while the
+    shared line is owed; the group order meets the pinned group from each side
+    (the third of them starts at group 3, whose next group is group 0), and
+    each takes the first two usable groups after it. Probes one quad at a time
+    then name every line of the segment again, those still resident first, so
+    that a victim taken from the wrong group shows as a hit or a miss that the
+    round-robin rule does not give.
+    """
+    first_lines = stream.new_lines(64)
+    stream.start_segment()
+    for index in range(0, 64, 2):
+        predicted(stream, victims, split_quad(stream, first_lines[index], first_lines[index + 1]))
+
+    stream.start_segment()
+    shared = stream.new_line()
+    pinned = set()
+    for index in range(16):
+        hit = first_lines[4 * index]
+        taken = predicted(stream, victims, split_quad(stream, hit, shared, 8), pinned, idle=3, drain=index == 0)
+        pinned.add(victims.slot_of(hit))
+        pinned.update(slot for _, slot, _ in taken)
+    assert all(slot % tl1_ref.GROUPS == 0 for slot in pinned - {victims.slot_of(shared)}), pinned
+    assert len(pinned) == 17, pinned
+    starts = []
+    new_lines = []
+    for _ in range(6):
+        starts.append(victims.next_group)
+        pair = stream.new_lines(2)
+        new_lines += pair
+        taken = predicted(stream, victims, split_quad(stream, pair[0], pair[1], 8), pinned, idle=3, drain=False)
+        assert all(slot % tl1_ref.GROUPS != 0 for _, slot, _ in taken), taken
+        pinned.update(slot for _, slot, _ in taken)
+    assert tl1_ref.GROUPS - 1 in starts, starts
+
+    probes = first_lines + [shared] + new_lines
+    for line in sorted(probes, key=lambda line: not victims.resident(line)):
+        predicted(stream, victims, line0_only(stream, line, 29))
+
+
 def case_replacement():
     stream = Stream("replacement", 20)
     victims = tl1_ref.RoundRobinVictims()
@@ -853,6 +919,11 @@ def case_replacement():
     stream.start_segment()
     pool = stream.new_lines(100)
     random_traffic(stream, 300, pool, 48, idle_share=0.2, drain_share=0.0, wide_share=0.5)
+
+    # A group with every line pinned, between two new lines of one quad
+    # (mutation review)
+    victims.reset()
+    pinned_group(stream, victims)
     return stream
 
 

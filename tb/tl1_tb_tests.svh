@@ -816,6 +816,9 @@
   localparam int SEGMENT_ROW2_WARM     = 3;
   localparam int SEGMENT_ROW2          = 4;
   localparam int SEGMENT_PSEUDO_RANDOM = 5;
+  localparam int SEGMENT_PINNED_WARM   = 6;
+  localparam int SEGMENT_PINNED        = 7;
+  localparam int PINNED_LATENCY        = 300;
   localparam int REPLACEMENT_LATENCY   = 10;
   localparam int TAG_LINES             = 64;
 
@@ -901,6 +904,22 @@
                              lines_requested - requested));
     check_counters("pseudo-random stream");
     reg_write_word(REG_POLICY, 32'h0);
+
+    // Every line of group 0 pinned by a quad that waits on one shared line,
+    // then quads with two new lines while that line is owed, so that the
+    // group order meets the pinned group from each side; probes one at a
+    // time follow (mutation review). The fills come late enough that the
+    // shared line is still owed when the last quad with two new lines is
+    // looked up.
+    core_reset_quiet(REPLACEMENT_RESET_CYCLES);
+    latency_min = REPLACEMENT_LATENCY;
+    latency_max = REPLACEMENT_LATENCY;
+    replacement_segment(SEGMENT_PINNED_WARM, "pinned group, 64 lines from reset");
+    latency_min = PINNED_LATENCY;
+    latency_max = PINNED_LATENCY;
+    replacement_segment(SEGMENT_PINNED, "pinned group between two new lines");
+    latency_min = REPLACEMENT_LATENCY;
+    latency_max = REPLACEMENT_LATENCY;
   endtask
 
   // ---------------------------------------------------------------------------
