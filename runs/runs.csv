@@ -32,3 +32,5 @@ r26,signoff,56.1,0.0,5.6,0,0,17535.6,97289,4242cdc,r26_head_record.rst
 r27,checks,,,,,,,,68dca0d,r27_capture.rst
 r28,faults,,,,,,,,0244831,r28_faults.rst
 r29,signoff,56.1,0.0,5.6,0,0,17535.6,97289,7caeaf2,r29_whole_run_faults.rst
+r30,views,,,,,,,,7caeaf2,r30_views_head.rst
+r31,mutants,,,,,,,,133c3ae,r31_review_draws.rst

@@ -84,7 +84,13 @@ replaced machine, is the first whole run with both: it ended **SIGNOFF OPEN**
 (28 passed, the faults check 6 of 6 among them; open: goals) after 122
 minutes, rebuilt the release layout byte for byte with every recorded figure
 unchanged, and every own check passed, the capture check among them
-(`runs/r29_whole_run_faults.rst`).
+(`runs/r29_whole_run_faults.rst`). On r29's build, `make views` from the
+head repeated r23's views and read-backs line for line (r30), and other
+draws of the sign-off command's DRC windows and mutants (r31) found no DRC
+violation and nine surviving mutants, two of which new tests now catch
+(below). With those tests (commit 133c3ae), the sign-off command's design,
+bench, coverage, mutation and gate-level checks passed on r29's build; no
+whole run includes them yet.
 
 ## Status
 
@@ -176,6 +182,18 @@ Open:
   (Adamant-TL1 Specification, section 11.4), so no test can catch it; a check
   that the queue never takes a fourth entry stands in the script's bench only,
   because it binds into the RTL;
+- other draws of the mutation check (`--seed 2` and `--seed 3`, r31) pass its
+  bars, but left nine mutants uncaught. Two new tests (commit 133c3ae: every
+  lane pair of a one-line quad on one row, and a group with every line
+  pinned) now catch two of them; seven survive with no test yet: one LFSR
+  bit of the pseudo-random policy (the bench checks only its statistics),
+  the BIST sequencer's operation count after the run (by reading the RTL, it
+  changes only the write data of disabled macros), and five of the third
+  draw that were not analysed (run record r31). Each is a weakness of the
+  bench until a test catches it or it is shown unreachable;
+- the DRC deck has run on three draws of 107 of the die's 532 windows
+  (r29's and `--seed 2` and `3`, r31), none with a judged violation; their
+  overlap was not measured;
 - the bench's case that checks the replacement order itself (review row
   WS-5, at the end of the run `directed`) came after the release: no run of
   the release commit includes it, and the whole run r26 of 4242cdc, with the
@@ -235,7 +253,7 @@ as well.
 | Global-route overflow (own) | none | 0 tracks at the end of global routing (1,549 in r13) | flow of r21 |
 | Clock skew of `clk`, extracted (own) | at most 40 ps | 38.3 ps SS, 29.7 ps TT, 28.1 ps FF (54.9 ps in r13) | own clock check, r21 (SS); r18 (TT, FF) |
 | Coverage | 90% of lines and branches | passed | sign-off coverage, r21 |
-| Mutants | 85% of 30, 70% of 20 in control | passed; one unreachable mutant survives | sign-off mutants, r21 |
+| Mutants | 85% of 30, 70% of 20 in control | passed; one unreachable mutant survives (other draws, r31: seven survivors, listed under Open) | sign-off mutants, r21 |
 | Own checks: scan shift, reset, Vt mix | all chains, known outputs, SLVT at most 25% | pass; SLVT 1.29% of 97,289 cells | `make checks`, r21 |
 | Own check: scan capture (after the release) | every flop as in the synthesized netlist | 8 patterns, 211,080 chain-flop values and 112 others compared, 0 unknown, 0 differ | `make check-capture`, r27 on r26's build; r29 |
 | Equivalence | final netlist equal to the RTL | proved, with the RTL match | sign-off equiv and rtl, r21; `make equiv` in CI |
@@ -258,14 +276,15 @@ through global placement with the flow's own check, then the early sign-off
 run of the constraints and taps on the placed layout; once the first branch
 ends, it adds the equivalence proof of the placed netlist against the RTL and
 the floorplan and scan check. No check is left out. From a clean clone of
-commit 7caeaf2 with an empty build folder and an empty HOME, on a freshly
-replaced 15-core machine while the hand-off views (three threads) were built
-beside it, `.ci/run` passed in 18 min 5 s: flow 151 s, sign-off function
-checks 802 s (lock, design, bench with its twelve runs, coverage, mutants),
-early sign-off 934 s, equivalence 269 s, floorplan check 69 s. The commits
-after 7caeaf2 change records and documents only. Before it, a clean clone of
-c1f85a7 passed in 19 min 56 s, and one of f8d5aff failed the design check on
-a thirteenth bench run (run record r24). Run one after another, the same checks had taken 33 min 47 s. Each step's log is in `build/ci`.
+commit 133c3ae (the bench with the two tests of run record r31) with an
+empty build folder and an empty HOME, on the 15-core machine while the
+sign-off command's gate-level check ran beside it (six threads), `.ci/run`
+passed in 18 min 54 s: flow 141 s, sign-off function checks 829 s (lock,
+design, bench with its twelve runs, coverage, mutants), early sign-off
+959 s, equivalence 305 s, floorplan check 75 s. The commits after 133c3ae
+change records and documents only. Before it, clean clones of 7caeaf2 and
+c1f85a7 passed in 18 min 5 s and 19 min 56 s, and one of f8d5aff failed the
+design check on a thirteenth bench run (run record r24). Run one after another, the same checks had taken 33 min 47 s. Each step's log is in `build/ci`.
 
 Other targets:
 
