@@ -195,10 +195,12 @@
     tap_move(1'b0);
   endtask
 
-  // The same shifts, stopped in Pause after `split` bits and resumed
+  // The same shifts, stopped in Pause after `split` bits and resumed. TDI
+  // holds `pause_tdi` from Exit1-DR to Exit2-DR, where no register shifts.
   task automatic tap_shift_dr_paused(input int length, input int split, input logic [63:0] data_in,
-                                     output logic [63:0] data_out);
+                                     output logic [63:0] data_out, input bit pause_tdi = 1'b0);
     logic bit_out;
+    logic ignored;
     data_out = '0;
     tap_move(1'b1);
     tap_move(1'b0);
@@ -207,10 +209,10 @@
       tap_cycle(i == split - 1 || i == length - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
       if (i == split - 1) begin
-        tap_move(1'b0);
-        tap_move(1'b0);
-        tap_move(1'b1);
-        tap_move(1'b0);
+        tap_cycle(1'b0, pause_tdi, ignored);
+        tap_cycle(1'b0, pause_tdi, ignored);
+        tap_cycle(1'b1, pause_tdi, ignored);
+        tap_cycle(1'b0, pause_tdi, ignored);
       end
     end
     tap_move(1'b1);
@@ -269,6 +271,19 @@
     tap_shift_dr(24, pattern, seen);
     if (seen[0] !== 1'b0 || seen[23:1] !== pattern[22:0])
       report_error($sformatf("%s: bypass shifted %h for %h", what, seen[23:0], pattern[23:0]));
+  endtask
+
+  // BYPASS stopped in Pause-DR after `split` bits, with TDI at the complement
+  // of the last bit shifted in: the bypass register holds that bit through
+  // Exit1-DR, Pause-DR and Exit2-DR, and shifts it out first on resuming.
+  task automatic tap_expect_bypass_paused(input int split, input string what);
+    logic [63:0] pattern;
+    logic [63:0] seen;
+    pattern = {random_word(5), random_word(5)};
+    tap_shift_dr_paused(24, split, pattern, seen, !pattern[split - 1]);
+    if (seen[0] !== 1'b0 || seen[23:1] !== pattern[22:0])
+      report_error($sformatf("%s: bypass shifted %h for %h with a pause after bit %0d", what, seen[23:0],
+                             pattern[23:0], split));
   endtask
 
   task automatic tap_read_status(output logic [12:0] status);

@@ -1295,6 +1295,9 @@
       report_error($sformatf("IDCODE read with a pause: expected %h seen %h", IDCODE_VALUE, ignored[31:0]));
     tap_empty_scan(1'b0);
     tap_expect_idcode("IDCODE after an empty data scan");
+    tap_instruction(IR_BYPASS);
+    for (int split = 1; split <= 4; split++)
+      tap_expect_bypass_paused(split, "BYPASS paused");
     tap_shift_ir_paused(IR_BYPASS, paused_capture);
     if (paused_capture !== 4'b0001)
       report_error($sformatf("TAP Capture-IR with a pause shifted out %b, expected 0001", paused_capture));
