@@ -269,6 +269,9 @@ congestion-picture:
 #             command ran two at a time with four jobs and with six;
 #             once the function branch has ended, the equivalence proof (four
 #             threads) and the floorplan and scan check (one) beside it
+#   proofs    from the start, beside both: the proof that one surviving
+#             mutant of the memory BIST controller shows at no pin that is
+#             read, and its bad input (one thread, about a minute)
 # so that no more than ten threads run at once. Each step writes its output
 # to build/ci/STEP.log, which is printed whole when the step ends, with its
 # time; build/ci/times lists the steps. CI fails if any step fails, once
@@ -300,6 +303,7 @@ endef
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); status=0; start=$$(date +%s); \
 	$(call ci_step,function,ci-function) & function=$$!; \
+	$(call ci_step,proofs,proofs proofs-bad) & proofs=$$!; \
 	if $(call ci_step,flow,ci-flow); then \
 	  $(call ci_step,early,-o place early EARLY_JOBS=$(CI_EARLY_JOBS)) & early=$$!; \
 	  wait $$function || status=1; \
@@ -311,6 +315,7 @@ ci:
 	  status=1; \
 	  wait $$function || true; \
 	fi; \
+	wait $$proofs || status=1; \
 	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	cat $(CI_LOGS)/times; \
 	exit $$status

@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile after tools/flow.mk, whose PNR_RUN runs the
-# layout tool. Every check reads build/flow and writes only build/checks.
+# layout tool. Every check reads build/flow (the proofs read only rtl/) and
+# writes only build/checks.
 
 PYTHON        ?= python3
 CHECKS_BUILD  := build/checks
@@ -22,8 +23,8 @@ CLOCK_SDC     ?= flow/constraints/tl1_func.sdc
 # The tree's own skew bound in the flow settings
 CLOCK_SKEW_PS        ?= $(shell sed -n 's/^export CTS_ARGS.*-max_skew \([0-9.]*\).*/\1/p' flow/config.mk)
 
-.PHONY: checks check-scan check-capture check-xprop check-vt check-clocks checks-bad
-checks: check-scan check-capture check-xprop check-vt check-clocks
+.PHONY: checks check-scan check-capture check-xprop check-vt check-clocks proofs checks-bad
+checks: check-scan check-capture check-xprop check-vt check-clocks proofs
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -55,6 +56,14 @@ endef
 check-clocks:
 	@test -n "$(CLOCK_SKEW_PS)" || { echo "check-clocks: no -max_skew in flow/config.mk"; exit 1; }
 	@$(call clock_tree,$(CLOCK_SKEW_PS),$(CHECKS_BUILD)/clocks/clocks.log)
+
+# A surviving mutant of the memory BIST controller (the operation count runs
+# on once the test has finished) changes only the macros' write data while
+# they are not written: proved from reset, with write data counted only
+# under its enable.
+proofs:
+	$(PYTHON) tests/proofs/prove_change.py tests/proofs/mbist_operation_after_finish.patch \
+	  --out $(CHECKS_BUILD)/proofs/mbist_operation_after_finish
 
 # -----------------------------------------------------------------------------
 # Bad inputs
@@ -95,4 +104,15 @@ checks-bad:
 	grep 'capture: FAIL, [1-9][0-9]* of [0-9]* compared flops differ' $(CHECKS_BUILD)/capture_bad/check.log
 	flop=$$(sed -n 's/^capture fault: .*, drives D of //p' $(CHECKS_BUILD)/capture_bad/fault.txt); \
 	  test -n "$$flop" && grep -F " $$flop: " $(CHECKS_BUILD)/capture_bad/mismatches.txt
+	$(MAKE) --no-print-directory proofs-bad
 	@echo "checks-bad: every check failed on its bad input"
+
+# The same change with every pin counted in every cycle must fail: the
+# changed write data reaches the idle macros' pins after the test ends.
+.PHONY: proofs-bad
+proofs-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! $(PYTHON) tests/proofs/prove_change.py tests/proofs/mbist_operation_after_finish.patch --unmasked \
+	  --out $(CHECKS_BUILD)/proofs/unmasked > $(CHECKS_BUILD)/proofs_bad.log 2>&1
+	grep 'proof: FAIL: mbist_operation_after_finish.patch shows at the pins in frame [0-9]* after reset (every pin' \
+	  $(CHECKS_BUILD)/proofs_bad.log
