@@ -92,6 +92,8 @@ violation and nine surviving mutants, two of which new tests now catch
 bench, coverage, mutation and gate-level checks passed on r29's build; no
 whole run includes them yet.
 
+After that (commits 7c7831a, c533086, c5af8ae, on the head; no whole run, mutation run or CI run includes them yet): the run `tap` checks BYPASS paused in Pause-DR, and a scratch copy of the RTL with surviving mutant 96 of the third draw fails it (the RTL passes all twelve runs in 18.5 s); `make proofs`, an own check and a CI step, proves from reset that surviving mutant 100 of the second draw changes only the idle macros' write data, and fails with every pin counted (frame 3718), its bad input. Mutants 9, 19, 98, 99 and 109 still survive with no test.
+
 ## Status
 
 The frozen RTL runs from synthesis to a routed, filled GDS at full size. The
