@@ -24,6 +24,7 @@ UNNAMED_BASE = 0xF00000
 REORDER_SLOTS  = 128
 OUTPUT_ENTRIES = 3
 VICTIM_ROUNDS  = 32
+STORE_ROUNDS   = 15
 
 
 # -----------------------------------------------------------------------------
@@ -659,7 +660,48 @@ def case_core_reset():
         random_traffic(stream, 250, pool, 32, idle_share=0.2, drain_share=0.0)
         stream.start_segment()
         random_traffic(stream, 120, pool, 48, idle_share=0.2, drain_share=0.0)
+
+    # Functional traffic cut by the reset that enters scan capture, traffic in
+    # scan capture cut by a reset, and functional traffic after it
+    scan_pool = stream.new_lines(40)
+    stream.start_segment()
+    random_traffic(stream, 200, scan_pool, 32, idle_share=0.2, drain_share=0.0)
+    stream.start_segment()
+    random_traffic(stream, 250, scan_pool, 32, idle_share=0.2, drain_share=0.0)
+    stream.start_segment()
+    random_traffic(stream, 120, scan_pool, 32, idle_share=0.2, drain_share=0.0)
+
+    # Quads of eight passes back to back, cut by a reset, then the same lines
+    many = stream.new_lines(2)
+    stream.start_segment()
+    stream.add(split_quad(stream, many[0], many[1]))
+    stream.start_segment()
+    for _ in range(12):
+        stream.add(eight_pass_quad(stream, many[0], many[1]))
+    stream.start_segment()
+    stream.add(eight_pass_quad(stream, many[0], many[1]))
+    random_traffic(stream, 60, scan_pool, 16, idle_share=0.2, drain_share=0.0)
+
+    # Request store full: eight quads of two new lines each with the miss port
+    # held, and a ninth that waits for room. Each round moves the store's
+    # position by one of its 15 entries.
+    for _ in range(STORE_ROUNDS):
+        stream.start_segment()
+        for _ in range(8):
+            stream.add(split_quad(stream, stream.new_line(), stream.new_line()))
+        stream.add(line0_only(stream, stream.new_line(), 9))
     return stream
+
+
+def eight_pass_quad(stream, line0, line1):
+    """Quad on eight rows of bank 0, four in each line: eight passes."""
+    selects = []
+    for lane in range(LANES):
+        row = (lane // 2) % 4
+        selects.append((lane % 2 == 1, 16 * row + lane // 8))
+    quad = Quad(line0, line1, selects, stream.tag())
+    assert quad.passes() == 8
+    return quad
 
 
 def case_regport():

@@ -661,7 +661,9 @@
   task automatic sample_step();
     bit in_reset;
     bit checked;
-    in_reset = !rst_n || edges_since_release < 2 || reset_event;
+    // In scan_mode the core reset is taken from the pin, so the core runs
+    // from the first edge after the release.
+    in_reset = !rst_n || reset_event || (edges_since_release < 2 && scan_mode !== 1'b1);
     checked  = reset_acted && !in_reset;
 
     // Ports closed in reset and in memory test

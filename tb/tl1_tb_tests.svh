@@ -944,6 +944,159 @@
     end
   endtask
 
+  // Segments after the four mid-traffic resets
+  localparam int  SEGMENT_SCAN_BEFORE  = 8;
+  localparam int  SEGMENT_SCAN         = 9;
+  localparam int  SEGMENT_SCAN_AFTER   = 10;
+  localparam int  SEGMENT_PASSES_WARM  = 11;
+  localparam int  SEGMENT_PASSES       = 12;
+  localparam int  SEGMENT_PASSES_AFTER = 13;
+  localparam int  SEGMENT_STORE_FIRST  = 14;
+  localparam int  STORE_ROUNDS         = 15;
+  localparam int  STORE_HOLD           = 24;
+  localparam real SHIFT_PERIOD_NS      = 10.0;
+
+  // Shortest resets that cover four reg_clk cycles, in clk cycles of each mode
+  localparam int  SCAN_RESET_CYCLES    = 6;
+  localparam int  FUNC_RESET_CYCLES    = 45;
+
+  // The new period takes effect at the next falling edge. It is set a
+  // quarter cycle after a rising edge, so that the cycle loop's drive and
+  // sample still fall inside the current cycle.
+  task automatic set_clock_period(input real value);
+    @(posedge clk);
+    #(period_ns * 0.25);
+    period_ns = value;
+  endtask
+
+  task automatic release_core_reset(input int next_segment);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    start_segment(next_segment);
+    rst_n = 1'b1;
+    reg_accesses_since_reset = 0;
+  endtask
+
+  // Scan capture (scan_mode high, scan_en low) at the shift frequency. The
+  // mode changes only while rst_n is low, and the core reset follows the pin.
+  task automatic scan_capture_resets();
+    real functional_period;
+    bit  seen;
+    functional_period = period_ns;
+    latency_min       = 20;
+    latency_max       = 150;
+    tex_ready_share   = 200;
+    miss_ready_share  = 200;
+
+    // Into scan capture through a reset in functional traffic
+    start_segment(SEGMENT_SCAN_BEFORE);
+    wait_cycles(200);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n      = 1'b0;
+    source_end = source_next;
+    wait_cycles(2);
+    scan_mode = 1'b1;
+    scan_en   = 1'b0;
+    set_clock_period(SHIFT_PERIOD_NS);
+    wait_cycles(SCAN_RESET_CYCLES);
+
+    // Release: no synchronizer stages, so req_ready is high by the second edge
+    release_core_reset(SEGMENT_SCAN);
+    seen = 1'b0;
+    for (int edge_count = 1; edge_count <= 2 && !seen; edge_count++) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      seen = req_ready === 1'b1;
+    end
+    if (!seen)
+      report_error("req_ready still low at the second edge after rst_n rose in scan_mode");
+
+    // Reset in scan capture traffic: the handshake outputs fall at once
+    wait_cycles(150);
+    if (queue_count == 0)
+      fatal_error("no quad outstanding ahead of the reset in scan capture");
+    $display("reset in scan capture at cycle %0d with %0d quads outstanding, %0d lines owed",
+             cycle, queue_count, owed_count);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n      = 1'b0;
+    source_end = source_next;
+    #(period_ns * 0.05);
+    if ({req_ready, fill_ready, tex_valid, miss_valid} !== 4'b0000)
+      report_error($sformatf("rst_n fell in scan_mode, yet req_ready %b fill_ready %b tex_valid %b miss_valid %b",
+                             req_ready, fill_ready, tex_valid, miss_valid));
+
+    // Back to functional mode within the reset, then exact traffic
+    wait_cycles(SCAN_RESET_CYCLES);
+    scan_mode = 1'b0;
+    set_clock_period(functional_period);
+    wait_cycles(FUNC_RESET_CYCLES);
+    release_core_reset(SEGMENT_SCAN_AFTER);
+    wait_drained();
+    check_counters("after a reset in scan capture");
+  endtask
+
+  // Pass planning issues one pass a cycle, so twelve eight-pass hits keep it
+  // busy for 96 cycles from the third edge after the first is taken. The
+  // reset falls 30 cycles in, while a quad there still has passes left.
+  task automatic many_pass_reset();
+    int first;
+    latency_min      = 20;
+    latency_max      = 20;
+    tex_ready_share  = 256;
+    miss_ready_share = 256;
+    play_drained(SEGMENT_PASSES_WARM);
+    first = segment_first[SEGMENT_PASSES];
+    start_segment(SEGMENT_PASSES);
+    while (accept_edge[first] < 0)
+      @(posedge clk);
+    wait_cycles(29);
+    if (queue_count < 4)
+      fatal_error($sformatf("eight-pass quads: %0d outstanding at the reset, expected a full pipeline", queue_count));
+    $display("reset at cycle %0d with %0d eight-pass quads outstanding", cycle, queue_count);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n      = 1'b0;
+    source_end = source_next;
+    wait_cycles(FUNC_RESET_CYCLES);
+    release_core_reset(SEGMENT_PASSES_AFTER);
+    wait_drained();
+    check_counters("after a reset with eight-pass quads in flight");
+  endtask
+
+  // The request store behind the miss port register holds 15 lines. Each
+  // round fills it with the miss port held: eight quads allocate 16 lines,
+  // one in the port register and 15 in the store, and a ninth waits at
+  // lookup for room while the store stays full. A round allocates 17 lines,
+  // so the 15 rounds leave the store full at each of its 15 positions.
+  task automatic request_store_rounds();
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    latency_min      = 12;
+    latency_max      = 12;
+    tex_ready_share  = 256;
+    miss_ready_share = 256;
+    fill_gap_share   = 0;
+    reg_read_word(REG_STALL_MISSQ, stalls_before);
+    for (int round = 0; round < STORE_ROUNDS; round++) begin
+      miss_hold_until = cycle + HOLD_FOREVER;
+      start_segment(SEGMENT_STORE_FIRST + round);
+      wait_sent();
+      wait_cycles(STORE_HOLD);
+      if (!held_miss || owed_count != 0)
+        report_error($sformatf("request store round %0d: miss request held %b with %0d lines owed, expected a held request and none owed",
+                               round, held_miss, owed_count));
+      miss_hold_until = 0;
+      wait_drained();
+    end
+    reg_read_word(REG_STALL_MISSQ, stalls_after);
+    if ($isunknown(stalls_after) || longint'(stalls_after - stalls_before) < longint'(STORE_ROUNDS * STORE_HOLD))
+      report_error($sformatf("request store rounds: STALL_MISSQ rose by %0d, expected at least %0d for quads held for room",
+                             stalls_after - stalls_before, STORE_ROUNDS * STORE_HOLD));
+    check_counters("after the request store rounds");
+  endtask
+
   task automatic test_core_reset();
     bit reached;
     load_case("core_reset");
@@ -994,6 +1147,10 @@
     core_reset(2, 0.9, 0.3, 7);
     wait_drained();
     check_counters("after a reset ahead of an edge");
+
+    scan_capture_resets();
+    many_pass_reset();
+    request_store_rounds();
   endtask
 
   // ---------------------------------------------------------------------------
