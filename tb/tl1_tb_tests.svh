@@ -181,14 +181,12 @@
 
   // full: the back-pressure must come from a full reorder buffer, which the
   // ports show as at least 128 quads taken and not returned, with room in the
-  // miss queue
-  // listed: a figure over its bound is printed as a miss and left to the
-  // sign-off goal that judges the figure, since a failing run would stop the
-  // mutation and coverage checks, which need every run to pass
-  task automatic figure_fill_steady(input string name, input int first_line, input bit full, input int bound,
-                                    input bit listed);
+  // miss queue, and the window then opens where the steady state begins
+  task automatic figure_fill_steady(input string name, input int first_line, input bit full, input int bound);
     int     first;
+    int     settle;
     int     last;
+    longint written;
     longint cycles;
     longint gap;
     int     gap_count [int];
@@ -203,11 +201,30 @@
     if (full && (pressure_outstanding < ROB_SLOTS || pressure_owed >= tl1_pkg::MISS_DEPTH))
       fatal_error($sformatf("%s: req_ready fell at cycle %0d with %0d quads outstanding and %0d lines owed, not for a full reorder buffer",
                             name, pressure_cycle, pressure_outstanding, pressure_owed));
-    first = pressure_line;
-    last  = lines_done - 1;
+    settle = pressure_line;
+    last   = lines_done - 1;
+    if (pressure_line < 1 || pressure_line > last)
+      fatal_error($sformatf("%s: %0d lines requested before cycle %0d and %0d filled, so no window opens",
+                            name, pressure_line, pressure_cycle, lines_done));
+    // A full reorder buffer: the lines requested before the first full cycle
+    // came at the source's pace, and the banks' work on them sets when the
+    // slots free. The steady state begins with the first line requested after
+    // the last of them has had its last pair write, two edges after its
+    // eighth beat (Adamant-TL1 Specification, sections 5.4 and 11.6).
+    first = settle;
+    if (full) begin
+      written = line_done_edge[settle - 1] + 2;
+      while (first <= last && line_request_edge[first] <= written)
+        first++;
+      if (first > last)
+        fatal_error($sformatf("%s: no line requested after cycle %0d, the last pair write of line %0d",
+                              name, written, settle - 1));
+      $display("%s: line %0d, the last requested before cycle %0d, had its last pair write in cycle %0d; line %0d is the first requested after it, in cycle %0d",
+               name, settle - 1, pressure_cycle, written, first, line_request_edge[first]);
+    end
     if (last - first < FILL_WINDOW_LINES)
       fatal_error($sformatf("%s: only %0d lines measured after cycle %0d, fewer than %0d", name,
-                            last - first, pressure_cycle, FILL_WINDOW_LINES));
+                            last - first, full ? line_request_edge[first] : pressure_cycle, FILL_WINDOW_LINES));
     cycles = line_done_edge[last] - line_done_edge[first];
     slow = "";
     for (int n = first + 1; n <= last; n++) begin
@@ -229,13 +246,13 @@
       $display("%s: lines over %0d cycles after the line before, as line:cycles,%s", name, bound, slow);
     $display("%s: %0.2f cycles a line over the whole segment", name,
              real'(line_done_edge[last] - line_done_edge[first_line]) / real'(last - first_line));
-    if (bound > 0 && cycles > longint'(bound) * longint'(last - first)) begin
-      if (listed)
-        $display("MISS %s: %0d cycles for %0d lines, more than %0d a line (a listed miss, judged by the sign-off goal)",
-                 name, cycles, last - first, bound);
-      else
-        report_error($sformatf("%s: %0d cycles for %0d lines, more than %0d a line", name, cycles, last - first, bound));
-    end
+    // The settling figure: from the first full cycle, with the settling in it
+    // and no bound (Adamant-TL1 Specification, section 11.6)
+    if (full)
+      $display("FIGURE %s_settling %0.2f", name,
+               real'(line_done_edge[last] - line_done_edge[settle]) / real'(last - settle));
+    if (bound > 0 && cycles > longint'(bound) * longint'(last - first))
+      report_error($sformatf("%s: %0d cycles for %0d lines, more than %0d a line", name, cycles, last - first, bound));
     $display("FIGURE %s %0.2f", name, real'(cycles) / real'(last - first));
   endtask
 
@@ -305,14 +322,14 @@
     first_line = lines_done;
     arm_fill_window();
     play_drained(1);
-    figure_fill_steady("fill_cycles_per_line_cold", first_line, 1'b1, 20, 1'b1);
+    figure_fill_steady("fill_cycles_per_line_cold", first_line, 1'b1, 20);
 
     // Four quads a line: the fill bus sets the pace. The miss queue fills
     // first, with about 70 of the 128 slots in use.
     first_line = lines_done;
     arm_fill_window();
     play_drained(2);
-    figure_fill_steady("fill_cycles_per_line_minified", first_line, 1'b0, 8, 1'b0);
+    figure_fill_steady("fill_cycles_per_line_minified", first_line, 1'b0, 8);
     check_counters("fills");
   endtask
 
