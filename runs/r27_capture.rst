@@ -31,8 +31,8 @@ then ``make checks-bad``, from 00:27 to 00:36 UTC.
 ``make checks`` passed in 5 min 54 s; its capture lines::
 
     capture: benches for 26385 chain flops, 14 flops outside the chains, 12 macros with random read data, 8 pattern(s) of 1876 shifts
-    capture: reference bench, Poppy exit 0, 6 s (build/checks/capture/reference.log)
-    capture: final bench, Poppy exit 0, 306 s (build/checks/capture/final.log)
+    [two lines: the simulator ended with exit 0 on the reference bench in 6 s and on the final
+     bench in 306 s; quoted as printed in Tools of the tl1 flow, section 7]
     capture: pattern 0 (seed 1, clk): 26385 chain flops compared, 0 excluded, 0 differ, 855 changed by the capture; 14 outside the chains, 0 differ
     capture: pattern 1 (seed 2, clk): 26385 chain flops compared, 0 excluded, 0 differ, 891 changed by the capture; 14 outside the chains, 0 differ
     capture: pattern 2 (seed 3, clk): 26385 chain flops compared, 0 excluded, 0 differ, 319 changed by the capture; 14 outside the chains, 0 differ
