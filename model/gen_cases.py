@@ -938,6 +938,57 @@ def pinned_group(stream, victims):
         predicted(stream, victims, line0_only(stream, line, 29))
 
 
+def two_pinned_groups(stream, victims):
+    """Groups 0 and 1 with every line pinned, after 64 lines from reset.
+
+    Quads three idle cycles apart each hit one line of group 0 or 1 and wait
+    on one shared new line, whose fill comes late. Quads with new lines then
+    meet the group order at group 0 with the two pinned groups first: one new
+    line, which takes group 2; one new line beside a hit on group 2's
+    candidate, which passes over it and takes group 3, the last group in order;
+    and two new lines, which take groups 2 and 3. Quads with one new line
+    ahead of them bring the order round to group 0 where it is elsewhere.
+    Probes one quad at a time then name every line of the segment again, those
+    still resident first.
+    """
+    first_lines = stream.new_lines(64)
+    stream.start_segment()
+    for index in range(0, 64, 2):
+        predicted(stream, victims, split_quad(stream, first_lines[index], first_lines[index + 1]))
+
+    stream.start_segment()
+    shared = stream.new_line()
+    pinned = set()
+    for index in range(32):
+        group = index // 16
+        hit = victims.lines[4 * (index % 16) + group]
+        if hit == shared:
+            continue
+        taken = predicted(stream, victims, split_quad(stream, hit, shared, 8), pinned, idle=3, drain=index == 0)
+        pinned.add(victims.slot_of(hit))
+        pinned.update(slot for _, slot, _ in taken)
+    assert all(victims.candidate(group, pinned) is None for group in (0, 1)), pinned
+
+    def quad_at(start, quad, groups):
+        while victims.next_group != start:
+            steer = line0_only(stream, stream.new_line(), 2)
+            pinned.update(slot for _, slot, _ in predicted(stream, victims, steer, pinned, idle=3, drain=False))
+        taken = predicted(stream, victims, quad, pinned, idle=3, drain=False)
+        assert [slot % tl1_ref.GROUPS for _, slot, _ in taken] == groups, taken
+        pinned.update(slot for _, slot, _ in taken)
+        pinned.update(victims.slot_of(line) for line in quad.named_lines())
+
+    new_lines = stream.new_lines(4)
+    quad_at(0, line0_only(stream, new_lines[0], 6), [2])
+    hit = victims.lines[victims.candidate(2, pinned)]
+    quad_at(0, split_quad(stream, hit, new_lines[1], 4), [3])
+    quad_at(0, split_quad(stream, new_lines[2], new_lines[3], 12), [2, 3])
+
+    probes = [line for line in first_lines if line not in new_lines] + [shared] + new_lines
+    for line in sorted(probes, key=lambda line: not victims.resident(line)):
+        predicted(stream, victims, line0_only(stream, line, 29))
+
+
 def case_replacement():
     stream = Stream("replacement", 20)
     victims = tl1_ref.RoundRobinVictims()
@@ -966,6 +1017,11 @@ def case_replacement():
     # (mutation review)
     victims.reset()
     pinned_group(stream, victims)
+
+    # Groups 0 and 1 pinned, so that the group order starts at two pinned
+    # groups (mutation review)
+    victims.reset()
+    two_pinned_groups(stream, victims)
     return stream
 
 

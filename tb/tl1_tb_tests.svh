@@ -818,6 +818,8 @@
   localparam int SEGMENT_PSEUDO_RANDOM = 5;
   localparam int SEGMENT_PINNED_WARM   = 6;
   localparam int SEGMENT_PINNED        = 7;
+  localparam int SEGMENT_TWO_WARM      = 8;
+  localparam int SEGMENT_TWO_PINNED    = 9;
   localparam int PINNED_LATENCY        = 300;
   localparam int REPLACEMENT_LATENCY   = 10;
   localparam int TAG_LINES             = 64;
@@ -918,6 +920,18 @@
     latency_min = PINNED_LATENCY;
     latency_max = PINNED_LATENCY;
     replacement_segment(SEGMENT_PINNED, "pinned group between two new lines");
+
+    // Groups 0 and 1 pinned in the same way, and quads with new lines that
+    // meet the group order at group 0: with one new line, with one beside a
+    // hit on group 2's candidate, so that only the last group in order is
+    // usable, and with two (mutation review)
+    core_reset_quiet(REPLACEMENT_RESET_CYCLES);
+    latency_min = REPLACEMENT_LATENCY;
+    latency_max = REPLACEMENT_LATENCY;
+    replacement_segment(SEGMENT_TWO_WARM, "two pinned groups, 64 lines from reset");
+    latency_min = PINNED_LATENCY;
+    latency_max = PINNED_LATENCY;
+    replacement_segment(SEGMENT_TWO_PINNED, "two pinned groups, new lines from group 0");
     latency_min = REPLACEMENT_LATENCY;
     latency_max = REPLACEMENT_LATENCY;
   endtask
