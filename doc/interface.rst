@@ -336,7 +336,10 @@ A named line is counted exactly once for each quad, either in ``LINE_HITS``
 when it is found in the tag array, present or filling, or in ``LINE_MISSES``
 when it is allocated. The sum of both counters therefore equals the number of
 distinct named lines summed over the quads. Under the pseudo-random policy
-only the sum is fixed.
+only the sum is fixed by the stream alone. Its victims follow from the phase
+of an LFSR that steps at every edge from the core's release, so the counters
+are fixed for a given stream and timing from the release of ``rst_n``, as the
+Adamant-TL1 Specification, section 4.4, gives.
 
 Under round robin the victims follow the rule below, which fixes both counters
 for a given stream and timing. The 64 line slots form four groups, and group g

@@ -393,6 +393,18 @@ Group g starts at LFSR bits 4g+3 to 4g, and the group order starts at the
 group given by bits 18 and 17, through a register. The policy is chosen by the
 ``POLICY`` register.
 
+A shift moves bit i to bit i+1 and enters bit 19 XOR bit 16 at bit 0. The
+LFSR holds 1 from the edge at which the core leaves reset, the second edge
+after ``rst_n`` rises, and shifts at every later edge, whatever the policy and
+the traffic. After the nth edge after ``rst_n`` rises it has therefore shifted
+n - 2 times. The candidates and the group-order register load at every edge
+from the LFSR value of the cycle before, so a quad that completes A in its
+first cycle there takes the start positions and the group order of the value
+held in the cycle after its request handshake (edge 0 in section 3.1). A quad
+taken at the nth edge after ``rst_n`` rises, alone in the pipeline, thus finds
+its victims from the seed shifted n - 2 times, each group offering the first
+free line at or after its start position.
+
 A drops any candidate equal to one of its own hit slots and takes the first
 one or two that remain in group order. Line 0 takes the first. Section 11.2
 shows when A can wait for a victim. Assertions hold

@@ -67,9 +67,10 @@ class Stream:
         assert self.segment < 255
         return self.segment
 
-    def add(self, quad, idle=0, drain=False, probe=False, misses=None):
+    def add(self, quad, idle=0, drain=False, probe=False, misses=None, timed=False):
         assert self.segment_open
         assert 0 <= idle < 256
+        assert not (timed and drain)
         named = len(quad.named_lines())
         passes = quad.passes()
         control = (idle
@@ -78,9 +79,12 @@ class Stream:
                    | (named << 10)
                    | (passes << 12)
                    | (self.segment << 16))
-        # Round-robin prediction: bit 26 set, bits 24 and 25 for lines 0 and 1
+        # Victim-rule prediction: bit 26 set, bits 24 and 25 for lines 0 and 1
         if misses is not None:
             control |= (int(misses[0]) << 24) | (int(misses[1]) << 25) | (1 << 26)
+        # Timed: taken exactly idle + 1 edges after the quad before, or after
+        # the last edge before rst_n rose
+        control |= int(timed) << 27
         self.entries.append((control, quad))
 
     def tag(self):
@@ -765,15 +769,19 @@ def case_regport():
     return stream
 
 
-def predicted(stream, victims, quad, skipped=(), idle=0, drain=True):
-    """Adds a quad with the misses that the round-robin rule gives it."""
-    taken = victims.look_up(quad.named_lines(), skipped)
+def predicted(stream, victims, quad, skipped=(), idle=0, drain=True, edge=None):
+    """Adds a quad with the misses that the victim rule gives it. Under the
+    pseudo-random policy the quad is timed, taken at `edge` after rst_n rose."""
+    if edge is None:
+        taken = victims.look_up(quad.named_lines(), skipped)
+    else:
+        taken = victims.look_up(quad.named_lines(), edge, skipped)
     new_lines = {line for line, _, _ in taken}
     named0, named1 = quad.named()
     miss0 = named0 and quad.line0 in new_lines
     miss1 = named1 and quad.line1 in new_lines and not (named0 and quad.line1 == quad.line0)
     assert int(miss0) + int(miss1) == len(taken)
-    stream.add(quad, idle=idle, drain=drain, misses=(miss0, miss1))
+    stream.add(quad, idle=idle, drain=drain and edge is None, misses=(miss0, miss1), timed=edge is not None)
     return taken
 
 
@@ -989,6 +997,40 @@ def two_pinned_groups(stream, victims):
         predicted(stream, victims, line0_only(stream, line, 29))
 
 
+def timed_random_stream(stream, victims, count, pool):
+    """Quads alone in the pipeline under the pseudo-random policy, each taken
+    at an edge after rst_n rose that the case fixes, from reset.
+
+    The first quad comes 251 edges after the release, leaving time for the
+    POLICY write, and each one after 64 to 191 edges after the quad before,
+    so that the LFSR's start positions and group order take many values. A
+    quarter of the quads hit the line on which the first group's candidate
+    sits and name a new line beside it, which must pass over it.
+    """
+    rng = stream.random
+    edge = 0
+    replaced = 0
+    passed_over = 0
+    stream.start_segment()
+    for index in range(count):
+        idle = 250 if index == 0 else 63 + rng.randrange(128)
+        edge += idle + 1
+        absent = [line for line in pool if not victims.resident(line)]
+        first = victims.first_candidate(edge)
+        kind = rng.random()
+        if kind < 0.25 and victims.lines[first] is not None and absent:
+            quad = hit_and_new(stream, victims.lines[first], rng.choice(absent))
+            passed_over += 1
+        elif kind < 0.55:
+            quad = one_line(stream, rng.choice(pool))
+        else:
+            line0, line1 = rng.sample(pool, 2)
+            quad = split_quad(stream, line0, line1, 1 + rng.randrange(LANES - 1))
+        taken = predicted(stream, victims, quad, idle=idle, edge=edge)
+        replaced += sum(1 for _, _, old in taken if old is not None)
+    return replaced, passed_over
+
+
 def case_replacement():
     stream = Stream("replacement", 20)
     victims = tl1_ref.RoundRobinVictims()
@@ -1022,6 +1064,12 @@ def case_replacement():
     # groups (mutation review)
     victims.reset()
     two_pinned_groups(stream, victims)
+
+    # Pseudo-random policy from reset, every quad timed so that its victims
+    # follow from the LFSR's phase (mutation review)
+    pool = stream.new_lines(96)
+    replaced, passed_over = timed_random_stream(stream, tl1_ref.PseudoRandomVictims(), 160, pool)
+    assert replaced >= 60 and passed_over >= 20, (replaced, passed_over)
     return stream
 
 

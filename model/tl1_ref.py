@@ -211,6 +211,97 @@ class RoundRobinVictims:
 
 
 # -----------------------------------------------------------------------------
+# Pseudo-random victims
+# -----------------------------------------------------------------------------
+
+LFSR_BITS = 20
+LFSR_MASK = (1 << LFSR_BITS) - 1
+
+# The core leaves reset at the second edge after rst_n rises, with the LFSR
+# at its seed
+LFSR_SEED_EDGE = 2
+
+
+def lfsr_step(value):
+    """One shift of the LFSR, x^20 + x^17 + 1: bit 19 XOR bit 16 enters bit 0."""
+    feedback = ((value >> 19) ^ (value >> 16)) & 1
+    return ((value << 1) | feedback) & LFSR_MASK
+
+
+class PseudoRandomVictims:
+    """Line slots of the tag array under the pseudo-random policy.
+
+    The rule is that of the Adamant-TL1 Specification, section 4.4. A quad
+    alone in the pipeline, taken at edge n after rst_n rose, completes lookup
+    in its first cycle at A and takes the start positions and the group order
+    of the LFSR value held after edge n, the seed stepped n - 2 times. Each
+    group offers the first slot at or after its start position, in steps of
+    four and wrapping round, that is not in `skipped` (lines pinned). New lines
+    take the candidates in group order, passing over the quad's own hit lines.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.lines = [None] * TAG_LINES
+        self.edge = LFSR_SEED_EDGE
+        self.value = 1
+
+    def lfsr_at(self, edge):
+        assert edge >= self.edge, "edges must not go back"
+        while self.edge < edge:
+            self.value = lfsr_step(self.value)
+            self.edge += 1
+        return self.value
+
+    def order(self, edge):
+        """(group order, start position of each group) for a quad taken at `edge`."""
+        value = self.lfsr_at(edge)
+        first = (value >> 17) & 3
+        starts = [(value >> (4 * group)) & 0xF for group in range(GROUPS)]
+        return [(first + step) % GROUPS for step in range(GROUPS)], starts
+
+    def slot_of(self, line):
+        return self.lines.index(line) if line in self.lines else None
+
+    def resident(self, line):
+        return line in self.lines
+
+    def candidate(self, group, start, skipped=()):
+        for step in range(TAG_LINES // GROUPS):
+            slot = GROUPS * ((start + step) % (TAG_LINES // GROUPS)) + group
+            if slot not in skipped:
+                return slot
+        return None
+
+    def first_candidate(self, edge, skipped=()):
+        """Slot that a quad taken at `edge` with one new line and no hit would take."""
+        groups, starts = self.order(edge)
+        return self.candidate(groups[0], starts[groups[0]], skipped)
+
+    def look_up(self, named_lines, edge, skipped=()):
+        """Victim slot of each new line, line 0 first: [(line, slot, old line)]."""
+        groups, starts = self.order(edge)
+        hit_slots = {self.slot_of(line) for line in named_lines if self.resident(line)}
+        new_lines = [line for line in named_lines if not self.resident(line)]
+        taken = []
+        for group in groups:
+            if len(taken) == len(new_lines):
+                break
+            slot = self.candidate(group, starts[group], skipped)
+            if slot is None or slot in hit_slots:
+                continue
+            taken.append(slot)
+        assert len(taken) == len(new_lines), "no victim for a new line"
+        result = []
+        for line, slot in zip(new_lines, taken):
+            result.append((line, slot, self.lines[slot]))
+            self.lines[slot] = line
+        return result
+
+
+# -----------------------------------------------------------------------------
 # Self-test
 # -----------------------------------------------------------------------------
 
@@ -281,6 +372,29 @@ def self_test(inject_error=False):
     victims, _ = filled()
     check("two new lines, line 0 first", [slot for _, slot, _ in victims.look_up([3000, 3001])], [0, 1])
     check("next group after line 1's victim", victims.first_candidate(), 2)
+
+    # LFSR: the seed shifted up, bit 16 fed back from the 17th step and bit
+    # 19 from the 20th
+    victims = PseudoRandomVictims()
+    check("LFSR at the seed edge", victims.lfsr_at(LFSR_SEED_EDGE), 1)
+    check("LFSR after 16 steps", victims.lfsr_at(LFSR_SEED_EDGE + 16), 0x10000)
+    check("LFSR after 17 steps", victims.lfsr_at(LFSR_SEED_EDGE + 17), 0x20001)
+    check("LFSR after 19 steps", victims.lfsr_at(LFSR_SEED_EDGE + 19), 0x80004)
+    check("LFSR after 20 steps", victims.lfsr_at(LFSR_SEED_EDGE + 20), 0x00009)
+    period_start = lfsr_step(0x5A5A5)
+    value = period_start
+    for _ in range(LFSR_MASK - 1):
+        value = lfsr_step(value)
+    check("LFSR period 2^20 - 1", lfsr_step(value), period_start)
+
+    # Pseudo-random victims: value 0x6_3E21 puts group 3 first (bits 18:17),
+    # and its start positions are 1, 2, 14 and 3
+    victims = PseudoRandomVictims()
+    victims.value, victims.edge = 0x63E21, 100
+    check("group order and starts", victims.order(100), ([3, 0, 1, 2], [1, 2, 14, 3]))
+    check("two new lines, line 0 first", [slot for _, slot, _ in victims.look_up([7, 8], 100)], [15, 4])
+    check("own hit line passed over", [slot for _, slot, _ in victims.look_up([7, 9], 100)], [4])
+    check("pinned slot stepped over", victims.first_candidate(100, skipped={15, 19}), 23)
 
     # Deliberate fault
     if inject_error:

@@ -114,7 +114,7 @@
     return int'(quad_word[index][199:192]);
   endfunction
 
-  // Misses that the round-robin rule predicts, for quads that carry them
+  // Misses that the victim rule predicts, for quads that carry them
   function automatic bit quad_predicted(input int index);
     return quad_word[index][202];
   endfunction
@@ -127,6 +127,12 @@
     if (quad_word[index][200] && count == 0)
       return quad_word[index][175:152];
     return quad_word[index][151:128];
+  endfunction
+
+  // Timed quads are taken exactly idle + 1 edges after the quad before, or
+  // after the last edge before rst_n rose
+  function automatic bit quad_timed(input int index);
+    return quad_word[index][203];
   endfunction
 
   function automatic logic [23:0] quad_line0(input int index);
@@ -289,6 +295,8 @@
   int      source_end;
   int      source_idle;
   bit      source_armed;
+  longint  source_due;
+  longint  timed_reference;
 
   // Scoreboard of accepted quads, oldest first
   int      queue_index [QUEUE_SIZE];
@@ -380,6 +388,8 @@
     source_next   = 0;
     source_end    = 0;
     source_idle   = 0;
+    source_due    = 0;
+    timed_reference = 0;
     source_armed  = 1'b0;
     queue_head    = 0;
     queue_count   = 0;
@@ -430,6 +440,12 @@
     if (quad_predicted(index)) begin
       predicted_requests[index] = 0;
       predicted_misses_since_clear = predicted_misses_since_clear + quad_predicted_misses(index);
+    end
+    if (quad_timed(index)) begin
+      if (edge_number != source_due)
+        report_error($sformatf("timed quad %0d (segment %0d) taken at edge %0d after the reference, the case times it for edge %0d",
+                               index, quad_segment(index), edge_number - timed_reference, source_due - timed_reference));
+      timed_reference = edge_number;
     end
     if (tex_hold_after_accept >= 0) begin
       tex_hold_until = edge_number + tex_hold_after_accept;
@@ -524,10 +540,10 @@
     made = predicted_requests[index];
     predicted_requests[index] = made + 1;
     if (made >= quad_predicted_misses(index))
-      report_error($sformatf("miss request for line %h of quad %0d (segment %0d), which the round-robin rule holds resident",
+      report_error($sformatf("miss request for line %h of quad %0d (segment %0d), which the victim rule holds resident",
                              sampled_miss_line, index, quad_segment(index)));
     else if (sampled_miss_line !== quad_predicted_line(index, made))
-      report_error($sformatf("miss request for line %h of quad %0d (segment %0d), where the round-robin rule predicts line %h",
+      report_error($sformatf("miss request for line %h of quad %0d (segment %0d), where the victim rule predicts line %h",
                              sampled_miss_line, index, quad_segment(index), quad_predicted_line(index, made)));
   endfunction
 
@@ -606,9 +622,15 @@
       if (!source_done()) begin
         if (!source_armed) begin
           source_idle  = quad_idle(source_next);
+          source_due   = timed_reference + longint'(source_idle) + 1;
           source_armed = 1'b1;
+          if (quad_timed(source_next) && cycle + 1 > source_due)
+            report_error($sformatf("timed quad %0d (segment %0d) reached the source after edge %0d, for which the case times it",
+                                   source_next, quad_segment(source_next), source_due - timed_reference));
         end
-        if (quad_drain(source_next) && !drained()) begin
+        if (quad_timed(source_next)) begin
+          offer = (cycle + 1 >= source_due);
+        end else if (quad_drain(source_next) && !drained()) begin
           offer = 1'b0;
         end else if (source_idle > 0) begin
           source_idle = source_idle - 1;
@@ -756,6 +778,8 @@
       if (rst_n && !reset_event) begin
         if (edges_since_release < 2)
           edges_since_release = edges_since_release + 1;
+        if (edges_since_release == 1)
+          timed_reference = cycle - 1;
       end else begin
         edges_since_release = 0;
       end

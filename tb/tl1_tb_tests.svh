@@ -688,10 +688,12 @@
   // line Y, then names X again, one quad at a time, so every line is free
   // when Y is looked up. Y takes the first free line at the LFSR's start
   // position in the group that the LFSR puts first, which is X's line once
-  // in 64 draws. The bench cannot know the LFSR's phase, but over 32 rounds a
-  // free-running LFSR evicts X more than 8 times with a chance below 1e-8,
-  // and the result is the same in every run of a given design. Victims that
-  // always start at position 0 of group 0 take X's line in every round.
+  // in 64 draws. These quads are not timed, so the bench does not know the
+  // LFSR's phase here (the replacement case's timed stream checks the
+  // sequence), but over 32 rounds a free-running LFSR evicts X more than 8
+  // times with a chance below 1e-8, and the result is the same in every run
+  // of a given design. Victims that always start at position 0 of group 0
+  // take X's line in every round.
   task automatic directed_random_victims();
     int requested;
     int evicted;
@@ -807,7 +809,7 @@
 
   // ---------------------------------------------------------------------------
   // replacement: victim order under round robin, counter sum under the
-  // pseudo-random policy
+  // pseudo-random policy, and its victims in a stream timed from reset
   // ---------------------------------------------------------------------------
 
   localparam int SEGMENT_ROUND_ROBIN   = 0;
@@ -820,6 +822,7 @@
   localparam int SEGMENT_PINNED        = 7;
   localparam int SEGMENT_TWO_WARM      = 8;
   localparam int SEGMENT_TWO_PINNED    = 9;
+  localparam int SEGMENT_TIMED_RANDOM  = 10;
   localparam int PINNED_LATENCY        = 300;
   localparam int REPLACEMENT_LATENCY   = 10;
   localparam int TAG_LINES             = 64;
@@ -827,7 +830,7 @@
   // rst_n low for four reg_clk cycles, as the interface requires
   localparam int REPLACEMENT_RESET_CYCLES = 45;
 
-  // The case gives every quad of a round-robin segment the lines that it must
+  // The case gives every quad of a predicted segment the lines that it must
   // request. A quad that requests a line it was not given is reported at the
   // request, and one that leaves a given line unrequested here.
   task automatic check_predictions(input int segment, input string what);
@@ -839,13 +842,13 @@
     misses = 0;
     for (int i = first; i < last; i++) begin
       if (!quad_predicted(i))
-        fatal_error($sformatf("%s: quad %0d carries no round-robin prediction", what, i));
+        fatal_error($sformatf("%s: quad %0d carries no victim-rule prediction", what, i));
       if (accept_edge[i] < 0 || retire_edge[i] < 0)
         fatal_error($sformatf("%s: quad %0d never returned", what, i));
-      if (quad_drain(i) && i > first && accept_edge[i] <= retire_edge[i - 1])
+      if ((quad_drain(i) || quad_timed(i)) && i > first && accept_edge[i] <= retire_edge[i - 1])
         fatal_error($sformatf("%s: quad %0d was taken before quad %0d left, so it was not alone", what, i, i - 1));
       if (predicted_requests[i] < quad_predicted_misses(i))
-        report_error($sformatf("%s: quad %0d made %0d miss requests, the round-robin rule predicts %0d, the first missing for line %h",
+        report_error($sformatf("%s: quad %0d made %0d miss requests, the victim rule predicts %0d, the first missing for line %h",
                                what, i, predicted_requests[i], quad_predicted_misses(i),
                                quad_predicted_line(i, predicted_requests[i])));
       misses = misses + quad_predicted_misses(i);
@@ -857,9 +860,13 @@
     clear_counters();
     play_drained(segment);
     check_predictions(segment, what);
-    reg_expect(REG_LINE_MISSES, 32'(predicted_misses_since_clear), {what, ": LINE_MISSES against the round-robin rule"});
+    check_predicted_counters(what);
+  endtask
+
+  task automatic check_predicted_counters(input string what);
+    reg_expect(REG_LINE_MISSES, 32'(predicted_misses_since_clear), {what, ": LINE_MISSES against the victim rule"});
     reg_expect(REG_LINE_HITS, 32'(named_since_clear - predicted_misses_since_clear),
-               {what, ": LINE_HITS against the round-robin rule"});
+               {what, ": LINE_HITS against the victim rule"});
     check_counters(what);
   endtask
 
@@ -934,6 +941,18 @@
     replacement_segment(SEGMENT_TWO_PINNED, "two pinned groups, new lines from group 0");
     latency_min = REPLACEMENT_LATENCY;
     latency_max = REPLACEMENT_LATENCY;
+
+    // Pseudo-random policy from reset, every quad alone and taken at the edge
+    // after the release that the case gives it, so that its victims follow
+    // from the LFSR's phase (mutation review). The counters read 0 after the
+    // reset, and the first quad leaves 251 edges for the POLICY write.
+    core_reset_quiet(REPLACEMENT_RESET_CYCLES);
+    reg_write_word(REG_POLICY, 32'h1);
+    play_drained(SEGMENT_TIMED_RANDOM);
+    check_predictions(SEGMENT_TIMED_RANDOM, "pseudo-random victims timed from reset");
+    check_predicted_counters("pseudo-random victims timed from reset");
+    reg_expect(REG_POLICY, 32'h1, "POLICY after the timed pseudo-random stream");
+    reg_write_word(REG_POLICY, 32'h0);
   endtask
 
   // ---------------------------------------------------------------------------
