@@ -67,9 +67,10 @@ class Stream:
         assert self.segment < 255
         return self.segment
 
-    def add(self, quad, idle=0, drain=False, probe=False, misses=None):
+    def add(self, quad, idle=0, drain=False, probe=False, misses=None, timed=False):
         assert self.segment_open
         assert 0 <= idle < 256
+        assert not (timed and drain)
         named = len(quad.named_lines())
         passes = quad.passes()
         control = (idle
@@ -78,9 +79,12 @@ class Stream:
                    | (named << 10)
                    | (passes << 12)
                    | (self.segment << 16))
-        # Round-robin prediction: bit 26 set, bits 24 and 25 for lines 0 and 1
+        # Victim-rule prediction: bit 26 set, bits 24 and 25 for lines 0 and 1
         if misses is not None:
             control |= (int(misses[0]) << 24) | (int(misses[1]) << 25) | (1 << 26)
+        # Timed: taken exactly idle + 1 edges after the quad before, or after
+        # the last edge before rst_n rose
+        control |= int(timed) << 27
         self.entries.append((control, quad))
 
     def tag(self):
@@ -765,15 +769,19 @@ def case_regport():
     return stream
 
 
-def predicted(stream, victims, quad, skipped=(), idle=0, drain=True):
-    """Adds a quad with the misses that the round-robin rule gives it."""
-    taken = victims.look_up(quad.named_lines(), skipped)
+def predicted(stream, victims, quad, skipped=(), idle=0, drain=True, edge=None):
+    """Adds a quad with the misses that the victim rule gives it. Under the
+    pseudo-random policy the quad is timed, taken at `edge` after rst_n rose."""
+    if edge is None:
+        taken = victims.look_up(quad.named_lines(), skipped)
+    else:
+        taken = victims.look_up(quad.named_lines(), edge, skipped)
     new_lines = {line for line, _, _ in taken}
     named0, named1 = quad.named()
     miss0 = named0 and quad.line0 in new_lines
     miss1 = named1 and quad.line1 in new_lines and not (named0 and quad.line1 == quad.line0)
     assert int(miss0) + int(miss1) == len(taken)
-    stream.add(quad, idle=idle, drain=drain, misses=(miss0, miss1))
+    stream.add(quad, idle=idle, drain=drain and edge is None, misses=(miss0, miss1), timed=edge is not None)
     return taken
 
 
@@ -938,6 +946,91 @@ def pinned_group(stream, victims):
         predicted(stream, victims, line0_only(stream, line, 29))
 
 
+def two_pinned_groups(stream, victims):
+    """Groups 0 and 1 with every line pinned, after 64 lines from reset.
+
+    Quads three idle cycles apart each hit one line of group 0 or 1 and wait
+    on one shared new line, whose fill comes late. Quads with new lines then
+    meet the group order at group 0 with the two pinned groups first: one new
+    line, which takes group 2; one new line beside a hit on group 2's
+    candidate, which passes over it and takes group 3, the last group in order;
+    and two new lines, which take groups 2 and 3. Quads with one new line
+    ahead of them bring the order round to group 0 where it is elsewhere.
+    Probes one quad at a time then name every line of the segment again, those
+    still resident first.
+    """
+    first_lines = stream.new_lines(64)
+    stream.start_segment()
+    for index in range(0, 64, 2):
+        predicted(stream, victims, split_quad(stream, first_lines[index], first_lines[index + 1]))
+
+    stream.start_segment()
+    shared = stream.new_line()
+    pinned = set()
+    for index in range(32):
+        group = index // 16
+        hit = victims.lines[4 * (index % 16) + group]
+        if hit == shared:
+            continue
+        taken = predicted(stream, victims, split_quad(stream, hit, shared, 8), pinned, idle=3, drain=index == 0)
+        pinned.add(victims.slot_of(hit))
+        pinned.update(slot for _, slot, _ in taken)
+    assert all(victims.candidate(group, pinned) is None for group in (0, 1)), pinned
+
+    def quad_at(start, quad, groups):
+        while victims.next_group != start:
+            steer = line0_only(stream, stream.new_line(), 2)
+            pinned.update(slot for _, slot, _ in predicted(stream, victims, steer, pinned, idle=3, drain=False))
+        taken = predicted(stream, victims, quad, pinned, idle=3, drain=False)
+        assert [slot % tl1_ref.GROUPS for _, slot, _ in taken] == groups, taken
+        pinned.update(slot for _, slot, _ in taken)
+        pinned.update(victims.slot_of(line) for line in quad.named_lines())
+
+    new_lines = stream.new_lines(4)
+    quad_at(0, line0_only(stream, new_lines[0], 6), [2])
+    hit = victims.lines[victims.candidate(2, pinned)]
+    quad_at(0, split_quad(stream, hit, new_lines[1], 4), [3])
+    quad_at(0, split_quad(stream, new_lines[2], new_lines[3], 12), [2, 3])
+
+    probes = [line for line in first_lines if line not in new_lines] + [shared] + new_lines
+    for line in sorted(probes, key=lambda line: not victims.resident(line)):
+        predicted(stream, victims, line0_only(stream, line, 29))
+
+
+def timed_random_stream(stream, victims, count, pool):
+    """Quads alone in the pipeline under the pseudo-random policy, each taken
+    at an edge after rst_n rose that the case fixes, from reset.
+
+    The first quad comes 251 edges after the release, leaving time for the
+    POLICY write, and each one after 64 to 191 edges after the quad before,
+    so that the LFSR's start positions and group order take many values. A
+    quarter of the quads hit the line on which the first group's candidate
+    sits and name a new line beside it, which must pass over it.
+    """
+    rng = stream.random
+    edge = 0
+    replaced = 0
+    passed_over = 0
+    stream.start_segment()
+    for index in range(count):
+        idle = 250 if index == 0 else 63 + rng.randrange(128)
+        edge += idle + 1
+        absent = [line for line in pool if not victims.resident(line)]
+        first = victims.first_candidate(edge)
+        kind = rng.random()
+        if kind < 0.25 and victims.lines[first] is not None and absent:
+            quad = hit_and_new(stream, victims.lines[first], rng.choice(absent))
+            passed_over += 1
+        elif kind < 0.55:
+            quad = one_line(stream, rng.choice(pool))
+        else:
+            line0, line1 = rng.sample(pool, 2)
+            quad = split_quad(stream, line0, line1, 1 + rng.randrange(LANES - 1))
+        taken = predicted(stream, victims, quad, idle=idle, edge=edge)
+        replaced += sum(1 for _, _, old in taken if old is not None)
+    return replaced, passed_over
+
+
 def case_replacement():
     stream = Stream("replacement", 20)
     victims = tl1_ref.RoundRobinVictims()
@@ -966,6 +1059,17 @@ def case_replacement():
     # (mutation review)
     victims.reset()
     pinned_group(stream, victims)
+
+    # Groups 0 and 1 pinned, so that the group order starts at two pinned
+    # groups (mutation review)
+    victims.reset()
+    two_pinned_groups(stream, victims)
+
+    # Pseudo-random policy from reset, every quad timed so that its victims
+    # follow from the LFSR's phase (mutation review)
+    pool = stream.new_lines(96)
+    replaced, passed_over = timed_random_stream(stream, tl1_ref.PseudoRandomVictims(), 160, pool)
+    assert replaced >= 60 and passed_over >= 20, (replaced, passed_over)
     return stream
 
 
