@@ -1208,11 +1208,17 @@ the model.
      - 0.00
      - +0.05
      - 
-   * - Result
+   * - Result, as written
      - 
      - Fail, 3 arcs
      - Fail, 1 arc
      - Pass
+     - 
+   * - Result, with margins
+     - 
+     - Pass, 0 easier
+     - Pass, 0 easier
+     - Pass, 0 easier
      - 
 
 Nearly every arc lies within 1 ps of the block at SS (4,453 of 4,468) and
@@ -1222,13 +1228,61 @@ fan out through several gates (``tex_ready``, ``tdi``, ``tms``,
 gates (``tex_valid``, ``fill_ready``); at ``tex_ready`` and ``tdi`` the
 place-and-route tool's timer picks another worst transition at the register.
 Where the model is harder than the block, it only takes margin from the
-chip. Where it is easier, the check
-fails: at SS by 3.97 ps on the falling and 2.06 ps on the rising late output
-of ``tex_valid``, and by 2.41 ps on the rising early output of
-``fill_ready``, and at TT by 2.62 ps on the falling late output of
-``tex_valid``. The chip must allow these amounts on the two ports; both have
-far more slack at the block's edge (the worst functional output setup is
-+187.7 ps and the worst output hold +86.8 ps at SS, run r18).
+chip. Where it is easier, it would hide the block's timing from the chip. As
+written, the check fails at SS by 3.97 ps on the falling and 2.06 ps on the
+rising late output of ``tex_valid``, and by 2.41 ps on the rising early output
+of ``fill_ready``, and at TT by 2.62 ps on the falling late output of
+``tex_valid``; about a quarter of all arcs are easier by less than the
+tolerance. The margins below remove every such difference.
+
+The models are therefore delivered with margins, so that no arc is easier
+than the block at any corner. ``make view-margins`` compares the models as the
+place-and-route tool's timer writes them with the block, at each corner, and
+lists every arc that is not harder than the block in the margins table of the
+views' scripts, with its difference rounded up to the next 0.1 ps step above
+it, in the model's own units (for a clock to output arc, before the chip's
+derate of 1.05 or 0.95). ``make views`` writes each model and then adds the
+table's margins of its corner to it: a setup or hold requirement grows, a late
+clock to output grows and an early one shrinks, over the whole table of the
+arc. The table now in use was measured in run r32 on the release layout
+(``make views`` on the build of ``make signoff`` from a clean checkout of
+commit b301d57), and the table below gives its extent. The comparison then
+judges the delivered models with unchanged bounds, so a margin too small for
+another layout fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Margins (run r32)
+     - SS
+     - TT
+     - FF
+   * - Arcs with a margin, of 4,468
+     - 908
+     - 1,142
+     - 1,127
+   * - ``tex_valid``, late clock to output, falling
+     - 3.8 ps
+     - 2.5 ps
+     - 1.5 ps
+   * - ``tex_valid``, late clock to output, rising
+     - 2.0 ps
+     - 0.7 ps
+     - 0.8 ps
+   * - ``fill_ready``, early clock to output, rising
+     - 2.6 ps
+     - 1.2 ps
+     - 0.9 ps
+   * - Any other arc
+     - at most 1.3 ps (``miss_valid``, early)
+     - at most 0.7 ps
+     - at most 0.4 ps
+
+With the margins every arc of the three models is as hard as the block or
+harder, and the hardest arcs are the same as above (at most +8.78 ps), so the
+comparison passes at SS, TT and FF (run r32). The margins take from the chip
+no more than the two timers' difference on each arc, rounded up.
 
 The cause is the timer that writes the model. ``make view-timers`` times the
 worst path to each of the two ports, stage by stage, in the sign-off timer
@@ -1265,7 +1319,7 @@ timers' arrivals at SS grew from -4.48 and -2.27 ps to -5.64 and -3.24 ps on
 the late ``tex_valid`` paths while the early
 ``fill_ready`` path fell only from +2.63 to +2.38 ps. The timers disagree on a gate's slew
 into a resistive net whatever the gate's drive, so the release layout is
-kept, and the chip allows the amounts above on the two ports.
+kept, and the margins above take the difference into the models.
 
 OpenSTA's own model writer was run at SS on the same netlist, parasitics and
 constraints, and the comparison found 4,444 faults in its model. It writes no
@@ -1314,7 +1368,10 @@ from the block's timing, not from the midpoint of the model's range.
 -------------------
 
 The chip must account for the differences below, each seen on the final layout
-of run r18 at SS.
+of run r18 at SS. The models carry the margins of section 8.1, up to 3.8 ps on
+the late falling output of ``tex_valid`` at SS, so the chip times these ports
+as the block is or slightly harder, and needs no allowance of its own for the
+two timers' difference.
 
 .. list-table::
    :header-rows: 1

@@ -91,6 +91,10 @@ checks-bad:
 	  --flat tests/cases/model_arcs_flat.tsv --sdc flow/constraints/tl1_clocks.sdc > $(CHECKS_BUILD)/model_arcs_bad.log 2>&1
 	grep 'FAIL req_valid: setup from clk rise (rise) is 90.30 ps' $(CHECKS_BUILD)/model_arcs_bad.log
 	grep 'FAIL port tex_ready has no arc in the model' $(CHECKS_BUILD)/model_arcs_bad.log
+	! $(PYTHON) flow/views/model_margin.py apply tests/cases/model_arcs_bad.lib --margins tests/cases/model_margins_bad.csv \
+	  --corner slow -o $(CHECKS_BUILD)/model_margins_bad.lib > $(CHECKS_BUILD)/model_margins_bad.log 2>&1
+	grep 'margins: FAIL tests/cases/model_arcs_bad.lib: no late arc of tex_ready from clk rise (rise)' \
+	  $(CHECKS_BUILD)/model_margins_bad.log
 	! $(PYTHON) flow/views/timer_paths.py tests/cases/timer_paths_bad.txt tests/cases/timer_paths_bad.txt \
 	  > $(CHECKS_BUILD)/timer_paths_bad.log 2>&1
 	grep 'timer paths: FAIL tests/cases/timer_paths_bad.txt:33: the path tex_valid max rise has no stages' \

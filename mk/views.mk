@@ -90,15 +90,42 @@ view-constraints:
 	    || { tail -3 $(VIEW_LOGS)/constraints_$$mode.log; exit 1; }; \
 	done
 
-# One session a corner
+# One session a corner. The model as the router's timer writes it stays in
+# the work folder; the view is that model with the margins of
+# flow/views/model_margins.csv on the arcs that the timer makes easier than
+# the block (Adamant-TL1 Integration Notes, section 8.1).
+VIEW_MARGINS := flow/views/model_margins.csv
 view-models:
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_THREADS=$(VIEW_THREADS) VIEW_LIBS="$(call corner_libs,$$corner)" VIEW_NETLIST=$(VIEW_NETLIST) \
 	  VIEW_SPEF=$(VIEWS)/tl1_$$corner.spef VIEW_SDC=$(VIEW_WORK)/tl1_model.sdc VIEW_CORNER=$$corner \
-	  VIEW_LIBERTY=$(VIEWS)/tl1_$$corner.lib \
+	  VIEW_LIBERTY=$(VIEW_WORK)/tl1_$${corner}_written.lib \
 	    $(PNR_RUN) flow/views/timing_model.tcl > $(VIEW_LOGS)/timing_model_$$corner.log 2>&1 \
 	    || { tail -3 $(VIEW_LOGS)/timing_model_$$corner.log; exit 1; }; \
+	  $(PYTHON) flow/views/model_margin.py apply $(VIEW_WORK)/tl1_$${corner}_written.lib --margins $(VIEW_MARGINS) \
+	    --corner $$corner -o $(VIEWS)/tl1_$$corner.lib > $(VIEW_LOGS)/model_margin_$$corner.log 2>&1 \
+	    || { cat $(VIEW_LOGS)/model_margin_$$corner.log; exit 1; }; \
 	done
+
+# After `make views`: the models as written compared with the block, every
+# arc listed, and the margins table measured from them afresh. The table is
+# committed; regenerate it only after a change of the layout or the tools,
+# and name the run in VIEW_MARGIN_RUN.
+VIEW_MARGIN_RUN ?= make view-margins on the layout of the build
+.PHONY: view-margins
+view-margins:
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) flow/views/compare_model.py --corner $$corner --liberty $(VIEW_WORK)/tl1_$${corner}_written.lib \
+	    --flat $(VIEW_WORK)/flat_$$corner.tsv --sdc $(VIEW_WORK)/tl1_model.sdc \
+	    -o $(VIEW_WORK)/written_arcs_$$corner.txt --arcs $(VIEW_WORK)/written_arcs_$$corner.tsv \
+	    > $(VIEW_LOGS)/written_model_$$corner.log 2>&1 || :; \
+	  grep -h -e '^MODEL' -e '^Arcs easier' $(VIEW_WORK)/written_arcs_$$corner.txt || status=1; \
+	  test -s $(VIEW_WORK)/written_arcs_$$corner.tsv || status=1; \
+	done; \
+	$(PYTHON) flow/views/model_margin.py measure --source '$(VIEW_MARGIN_RUN)' -o $(VIEW_MARGINS) \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEW_WORK)/written_arcs_$(corner).tsv) || status=1; \
+	exit $$status
 
 # The block's own timing at its ports, from the same netlist, parasitics and
 # constraints as the model, one session a corner
@@ -163,7 +190,7 @@ view-checks:
 	    sta -no_splash -exit flow/views/check_liberty.tcl > $(VIEW_LOGS)/check_liberty_$$corner.log 2>&1 || status=1; \
 	  $(PYTHON) flow/views/compare_model.py --corner $$corner --liberty $(VIEWS)/tl1_$$corner.lib \
 	    --flat $(VIEW_WORK)/flat_$$corner.tsv --sdc $(VIEW_WORK)/tl1_model.sdc -o $(VIEWS)/model_arcs_$$corner.txt \
-	    > $(VIEW_LOGS)/check_model_$$corner.log 2>&1 || status=1; \
+	    --arcs $(VIEW_WORK)/model_arcs_$$corner.tsv > $(VIEW_LOGS)/check_model_$$corner.log 2>&1 || status=1; \
 	done; \
 	$(PYTHON) flow/views/ir_report.py --check $(VIEWS)/tl1_ir.txt --def $(VIEW_DEF) > $(VIEW_LOGS)/check_ir.log 2>&1 || status=1; \
 	{ git diff --quiet -- $(VIEW_DOCS) && echo "VIEW CHECK documents: $(VIEW_DOCS) as generated equal the committed ones"; } \

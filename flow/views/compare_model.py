@@ -494,6 +494,11 @@ def compare(model_path, flat_path, sdc_path, cell="tl1"):
 # Report
 # -----------------------------------------------------------------------------
 
+def labels_of(kind):
+    return {"late": "setup", "early": "hold", "out_late": "clock to output, late",
+            "out_early": "clock to output, early"}[kind]
+
+
 def report(args, rows, insertion, untimed, faults, derate, load, spef):
     lines = [
         f"Timing model of tl1 at {args.corner} against the block's flat timing",
@@ -531,6 +536,20 @@ def report(args, rows, insertion, untimed, faults, derate, load, spef):
                          f"{worst[7]:+.2f} ps at {worst[0]} ({worst[3]})")
         lines.append("")
 
+    easier_arcs = []
+    for kind, _ in titles:
+        for row in rows.get(kind, []):
+            easier = row[6] if kind == "out_early" else -row[6]
+            if easier > 0.0:
+                easier_arcs.append((easier, kind, row))
+    if easier_arcs:
+        easier, kind, row = max(easier_arcs, key=lambda item: item[0])
+        lines.append(f"Arcs easier than the flat block: {len(easier_arcs)}, the most by {easier:.2f} ps "
+                     f"({labels_of(kind)} of {row[0]}, {row[1]} {row[2]}, {row[3]})")
+    else:
+        lines.append("Arcs easier than the flat block: 0")
+    lines.append("")
+
     lines.append("Clock insertion at the register clock pins (ps), flat: mean of early and late, earliest and")
     lines.append("latest; model: its clock tree arcs from the rising edge at the port")
     lines.append(f"  {'clock':<9}{'regs':>7}{'mean':>9}{'early':>9}{'model':>9}{'late':>9}{'model':>9}")
@@ -558,6 +577,20 @@ def report(args, rows, insertion, untimed, faults, derate, load, spef):
     return lines
 
 
+def write_arcs(path, rows, derate):
+    """Every compared arc: port, kind, clock, edge, transition, the model's
+    value as compared, the flat value, how much easier the model is (negative
+    where harder) and the scale that the comparison put on the model."""
+    lines = ["# port\tkind\tclock\tedge\ttransition\tmodel_ps\tflat_ps\teasier_ps\tscale"]
+    for kind in ("late", "early", "out_late", "out_early"):
+        scale = {"out_late": derate["late"], "out_early": derate["early"]}.get(kind, 1.0)
+        for port, clock, edge, transition, model_value, flat_value, difference, _ in rows.get(kind, []):
+            easier = difference if kind == "out_early" else -difference
+            lines.append(f"{port}\t{kind}\t{clock}\t{edge}\t{transition}\t{model_value:.6f}\t{flat_value:.6f}"
+                         f"\t{easier:.6f}\t{scale:g}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the timing model's port arcs with the flat block.")
     parser.add_argument("--liberty", required=True, help="timing model of one corner")
@@ -566,6 +599,7 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--cell", default="tl1")
     parser.add_argument("-o", "--output", help="table file")
+    parser.add_argument("--arcs", help="every compared arc, one a line, for model_margin.py measure")
     args = parser.parse_args()
 
     try:
@@ -574,6 +608,8 @@ def main():
         print(f"MODEL {args.corner}: FAIL cannot read: {error}")
         return 1
     lines = report(args, rows, insertion, untimed, faults, derate, load, spef)
+    if args.arcs:
+        write_arcs(args.arcs, rows, derate)
     if args.output:
         Path(args.output).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

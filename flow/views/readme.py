@@ -46,6 +46,13 @@ NOTES = [
     "none, so that the chip's own derates apply to them as to any cell. Each output's",
     "own wire stands as the pin's capacitance, and the clock to output arcs count it in",
     "their load, so the chip adds it to the output's net.",
+    "",
+    "The router's timer writes the models, and it reads the output slew of a weak gate",
+    "on a resistive net differently from the sign-off timer, so some arcs came out easier",
+    "than the block. Each such arc carries a margin, the difference measured at its corner",
+    "rounded up to the next 0.1 ps step above it, from flow/views/model_margins.csv",
+    "(Adamant-TL1 Integration Notes, section 8.1). The comparison judges the models",
+    "with their margins.",
 ]
 
 
