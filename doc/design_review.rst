@@ -474,3 +474,19 @@ commit, before it. The whole run r26 of commit 4242cdc, with the release's
 design, passed with it, and the sign-off command's faults check plants one
 of those mutations, the pointer left on the victim's slot, which the run
 ``directed`` catches (run records r28 and r29).
+
+For release 1.1 the outcome of row WS-1 is settled. The finding estimated the
+steady state at about 20.1 cycles a line; the trace of run record r14 showed
+that it is exactly twenty, the banks' bound, and that a window opened at the
+first full cycle also counts about six cycles of bank work left by the lines
+requested before that cycle. That window was the finding's error, not the
+design's. Adamant-TL1 Specification, section 11.6 now derives from the stream
+and the fill protocol alone where the steady state begins, with the first line
+requested after the last pair write of the last line requested before the
+first full cycle, and the window of ``fill_cycles_per_line_cold`` opens there.
+The run ``fills`` reads 20.00 over 48 lines, every line twenty cycles after
+the one before, and prints the figure from the first full cycle, 20.11 over 53
+lines, as the settling figure with no bound. With the bound set to 19 in a
+scratch copy of the bench, the run fails ("960 cycles for 48 lines, more than
+19 a line"). The bound of twenty stays, and the pending row is removed with
+the release's record run (Adamant-TL1 Release Notes, part A).
