@@ -34,3 +34,4 @@ r28,faults,,,,,,,,0244831,r28_faults.rst
 r29,signoff,56.1,0.0,5.6,0,0,17535.6,97289,7caeaf2,r29_whole_run_faults.rst
 r30,views,,,,,,,,7caeaf2,r30_views_head.rst
 r31,mutants,,,,,,,,133c3ae,r31_review_draws.rst
+r32,signoff,56.1,0.0,5.6,0,0,17535.6,97289,b301d57,r32_head_views_margins.rst
