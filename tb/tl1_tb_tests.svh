@@ -8,6 +8,50 @@
 
   int reg_accesses_since_reset;
 
+  // Shortest rst_n or reg_rst_n low time, in reg_clk cycles, with both
+  // clocks running
+  localparam int RESET_REG_CYCLES = 4;
+
+  // Four whole reg_clk cycles, from the first reg_clk edge after the reset
+  // falls to the fifth
+  task automatic hold_reset();
+    repeat (RESET_REG_CYCLES + 1) @(posedge reg_clk);
+  endtask
+
+  // Set by the runs whose every reset keeps that minimum, the power-up
+  // included. Their resets are checked against it.
+  bit      reset_minimum_kept  = 1'b0;
+  realtime core_reset_fell     = 0.0;
+  realtime reg_reset_fell      = 0.0;
+  int      clk_edges_in_core_reset = 0;
+  int      clk_edges_in_reg_reset  = 0;
+
+  always @(negedge rst_n)
+    core_reset_fell = $realtime;
+
+  always @(negedge reg_rst_n)
+    reg_reset_fell = $realtime;
+
+  always @(posedge clk) begin
+    clk_edges_in_core_reset = rst_n ? 0 : clk_edges_in_core_reset + 1;
+    clk_edges_in_reg_reset  = reg_rst_n ? 0 : clk_edges_in_reg_reset + 1;
+  end
+
+  function automatic void check_reset_width(input string name, input realtime low_ns, input int clk_edges,
+                                            input int reg_edges);
+    if (low_ns < RESET_REG_CYCLES * 2.0 * REG_HALF_NS || clk_edges < RESET_REG_CYCLES || reg_edges < RESET_REG_CYCLES)
+      report_error($sformatf("%s low for %0.3f ns with %0d clk and %0d reg_clk edges, under %0d reg_clk cycles",
+                             name, low_ns, clk_edges, reg_edges, RESET_REG_CYCLES));
+  endfunction
+
+  always @(posedge rst_n)
+    if (reset_minimum_kept)
+      check_reset_width("rst_n", $realtime - core_reset_fell, clk_edges_in_core_reset, reg_edges_in_core_reset);
+
+  always @(posedge reg_rst_n)
+    if (reset_minimum_kept)
+      check_reset_width("reg_rst_n", $realtime - reg_reset_fell, clk_edges_in_reg_reset, reg_edges_in_reg_reset);
+
   task automatic idle_inputs();
     req_valid  = 1'b0;
     req_line0  = '0;
@@ -37,7 +81,10 @@
     idle_inputs();
     tck_running   = 1'b1;
     ports_started = 1'b1;
-    repeat (20) @(posedge clk);
+    if (reset_minimum_kept)
+      hold_reset();
+    else
+      repeat (20) @(posedge clk);
     @(negedge tck);
     trst_n = 1'b1;
     @(negedge reg_clk);
@@ -73,6 +120,49 @@
 
   task automatic core_reset_quiet(input int low_cycles);
     core_reset(low_cycles, 0.6, 0.6, -1);
+  endtask
+
+  // rst_n alone in traffic, held for the interface's minimum and asserted and
+  // released at the given points of a clk cycle. The core leaves reset at the
+  // second edge after the release and req_ready rises at the third or fourth.
+  // A quad offered from the first cycle after the release is taken at the
+  // first edge at which req_ready is high.
+  task automatic core_reset_held(input real assert_at, input real release_at, input int next_segment);
+    int     first;
+    longint open_edge;
+    @(posedge clk);
+    #(period_ns * assert_at);
+    rst_n      = 1'b0;
+    source_end = source_next;
+    hold_reset();
+    @(posedge clk);
+    #(period_ns * release_at);
+    start_segment(next_segment);
+    rst_n = 1'b1;
+    reg_accesses_since_reset = 0;
+
+    // Release
+    first     = segment_first[next_segment];
+    open_edge = -1;
+    for (int edge_count = 1; edge_count <= 4 && open_edge < 0; edge_count++) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      if (req_ready === 1'b1) begin
+        if (edge_count < 3)
+          report_error($sformatf("req_ready rose at edge %0d after rst_n rose, before the core left reset",
+                                 edge_count));
+        open_edge = cycle + 1;
+      end
+    end
+    if (open_edge < 0) begin
+      report_error("req_ready still low at the fourth edge after rst_n rose");
+    end else if (quad_idle(first) == 0 && request_gap_share == 0) begin
+      @(posedge clk);
+      #(period_ns * 0.6);
+      if (accept_edge[first] != open_edge)
+        report_error($sformatf("quad %0d, offered from the first cycle after the release, taken at edge %0d, expected %0d",
+                               first, accept_edge[first], open_edge));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1100,6 +1190,7 @@
   task automatic test_core_reset();
     bit reached;
     load_case("core_reset");
+    reset_minimum_kept = 1'b1;
     power_up(1'b0);
 
     // Mid-line with two lines owed, then the same lines first after reset
@@ -1108,7 +1199,7 @@
     if (!reached)
       fatal_error("two owed lines in mid-fill never seen");
     $display("reset at cycle %0d with %0d lines owed, %0d beats of the first taken", cycle, owed_count, owed_beat);
-    core_reset(4, 0.6, 0.6, 1);
+    core_reset_held(0.6, 0.6, 1);
     wait_drained();
     check_counters("after a reset in mid-line");
 
@@ -1119,32 +1210,32 @@
     miss_ready_share = 200;
     start_segment(2);
     wait_cycles(300);
-    core_reset(4, 0.6, 0.6, 3);
+    core_reset_held(0.6, 0.6, 3);
     wait_drained();
     check_counters("after a reset in mid-traffic");
 
-    // Short pulse with both outputs held
+    // Both outputs held at the reset
     start_segment(4);
     wait_cycles(100);
     tex_hold_until  = cycle + 100000;
     miss_hold_until = cycle + 100000;
     wait_for("held_ports", 3000, reached);
-    $display("short reset at cycle %0d: output held %b, miss request held %b, %0d quads outstanding",
+    $display("reset at cycle %0d: output held %b, miss request held %b, %0d quads outstanding",
              cycle, held_texel, held_miss, queue_count);
     if (!reached)
       wait_for("held_output", 3000, reached);
     if (!reached)
-      fatal_error("held output never seen before the short reset");
-    core_reset(0, 0.55, 0.7, 5);
+      fatal_error("held output never seen before the reset");
+    core_reset_held(0.55, 0.7, 5);
     tex_hold_until  = 0;
     miss_hold_until = 0;
     wait_drained();
-    check_counters("after a short reset");
+    check_counters("after a reset with both outputs held");
 
     // Asserted just ahead of an edge, released early in a cycle
     start_segment(6);
     wait_cycles(150);
-    core_reset(2, 0.9, 0.3, 7);
+    core_reset_held(0.9, 0.3, 7);
     wait_drained();
     check_counters("after a reset ahead of an edge");
 
