@@ -18,9 +18,7 @@
     repeat (RESET_REG_CYCLES + 1) @(posedge reg_clk);
   endtask
 
-  // Set by the runs whose every reset keeps that minimum, the power-up
-  // included. Their resets are checked against it.
-  bit      reset_minimum_kept  = 1'b0;
+  // Every rise of rst_n or reg_rst_n is checked against that minimum
   realtime core_reset_fell     = 0.0;
   realtime reg_reset_fell      = 0.0;
   int      clk_edges_in_core_reset = 0;
@@ -45,12 +43,10 @@
   endfunction
 
   always @(posedge rst_n)
-    if (reset_minimum_kept)
-      check_reset_width("rst_n", $realtime - core_reset_fell, clk_edges_in_core_reset, reg_edges_in_core_reset);
+    check_reset_width("rst_n", $realtime - core_reset_fell, clk_edges_in_core_reset, reg_edges_in_core_reset);
 
   always @(posedge reg_rst_n)
-    if (reset_minimum_kept)
-      check_reset_width("reg_rst_n", $realtime - reg_reset_fell, clk_edges_in_reg_reset, reg_edges_in_reg_reset);
+    check_reset_width("reg_rst_n", $realtime - reg_reset_fell, clk_edges_in_reg_reset, reg_edges_in_reg_reset);
 
   task automatic idle_inputs();
     req_valid  = 1'b0;
@@ -81,10 +77,7 @@
     idle_inputs();
     tck_running   = 1'b1;
     ports_started = 1'b1;
-    if (reset_minimum_kept)
-      hold_reset();
-    else
-      repeat (20) @(posedge clk);
+    hold_reset();
     @(negedge tck);
     trst_n = 1'b1;
     @(negedge reg_clk);
@@ -97,29 +90,24 @@
     tap_move(1'b0);
   endtask
 
-  // rst_n alone, asserted and released between edges. The address block
-  // shares rst_n, so the rest of the current segment is dropped and the next
-  // one is offered from the first cycle after the release.
-  task automatic core_reset(input int low_cycles, input real assert_at, input real release_at,
-                            input int next_segment);
+  // rst_n alone, asserted and released at 0.6 of a clk cycle. It is held for
+  // the interface's minimum, or for low_cycles clk edges where a case times
+  // its stream from the release. The address block shares rst_n, so the rest
+  // of the current segment is dropped.
+  task automatic core_reset_quiet(input int low_cycles = 0);
     @(posedge clk);
-    #(period_ns * assert_at);
-    rst_n = 1'b0;
+    #(period_ns * 0.6);
+    rst_n      = 1'b0;
     source_end = source_next;
-    if (low_cycles == 0) begin
-      #(period_ns * (release_at - assert_at));
-    end else begin
+    if (low_cycles > 0) begin
       repeat (low_cycles) @(posedge clk);
-      #(period_ns * release_at);
+    end else begin
+      hold_reset();
+      @(posedge clk);
     end
-    if (next_segment >= 0)
-      start_segment(next_segment);
+    #(period_ns * 0.6);
     rst_n = 1'b1;
     reg_accesses_since_reset = 0;
-  endtask
-
-  task automatic core_reset_quiet(input int low_cycles);
-    core_reset(low_cycles, 0.6, 0.6, -1);
   endtask
 
   // rst_n alone in traffic, held for the interface's minimum and asserted and
@@ -625,7 +613,7 @@
     int early_latency;
     int waited;
     early_latency = 600;
-    core_reset_quiet(4);
+    core_reset_quiet();
     play_drained(SEGMENT_VICTIM_WARM);
     clear_counters();
     done_before      = lines_done;
@@ -735,7 +723,7 @@
     logic [31:0] seen;
 
     // Head to slot 124, then to 127 behind the held output
-    core_reset_quiet(4);
+    core_reset_quiet();
     play_drained(SEGMENT_HEAD_MOVE);
     clear_counters();
     first      = segment_first[SEGMENT_BELOW_HEAD];
@@ -804,7 +792,7 @@
   task automatic directed_random_victims();
     int requested;
     int evicted;
-    core_reset_quiet(4);
+    core_reset_quiet();
     play_drained(SEGMENT_RANDOM_WARM);
     reg_write_word(REG_POLICY, 32'h1);
     clear_counters();
@@ -891,7 +879,7 @@
     check_counters("directed");
 
     // Own hit line as the next victim, from reset
-    core_reset_quiet(4);
+    core_reset_quiet();
     play_drained(119);
     clear_counters();
     play_drained(120);
@@ -1240,7 +1228,6 @@
   task automatic test_core_reset();
     bit reached;
     load_case("core_reset");
-    reset_minimum_kept = 1'b1;
     power_up(1'b0);
 
     // Mid-line with two lines owed, then the same lines first after reset
@@ -1354,7 +1341,7 @@
     // Core reset alone after an odd count of accesses
     reg_write_word(REG_POLICY, 32'h1);
     reg_parity(1'b1);
-    core_reset_quiet(8);
+    core_reset_quiet();
     reg_expect(REG_POLICY, 32'h0, "first access after a core reset that followed an odd count");
     play_drained(4);
     check_counters("traffic after the odd-count reset");
@@ -1363,7 +1350,7 @@
     reg_write_word(REG_LINE_HITS, 32'h5);
     reg_expect(REG_LINE_HITS, 32'h5, "LINE_HITS written");
     reg_parity(1'b0);
-    core_reset_quiet(8);
+    core_reset_quiet();
     reg_expect(REG_LINE_HITS, 32'h0, "first access after a core reset that followed an even count");
     reg_write_word(REG_POLICY, 32'h1);
     reg_expect(REG_POLICY, 32'h1, "POLICY after the even-count reset");
@@ -1436,7 +1423,7 @@
     repeat (2) @(negedge reg_clk);
     #2.2;
     reg_rst_n = 1'b0;
-    repeat (4) @(posedge reg_clk);
+    repeat (5) @(posedge reg_clk);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
     wait (background_done);
@@ -1449,7 +1436,7 @@
     check_counters("traffic after reg_rst_n");
 
     // Known hits and misses on a fresh tag array
-    core_reset_quiet(4);
+    core_reset_quiet();
     play_drained(0);
     reg_expect(REG_LINE_MISSES, 32'd16, "LINE_MISSES of eight pairs of new lines");
     reg_expect(REG_LINE_HITS, 32'd48, "LINE_HITS of three more quads on each pair");
@@ -1487,7 +1474,7 @@
 
     // Round robin from reset fills all 64 lines before it replaces one, and
     // then replaces them in slot order from slot 0
-    core_reset_quiet(4);
+    core_reset_quiet();
     play_drained(8);
     play_drained(9);
     reg_expect(REG_LINE_MISSES, 32'd64, "LINE_MISSES of 64 new lines named twice");
@@ -1699,7 +1686,7 @@
     tap_read_status(status);
     if (status !== 13'h0)
       report_error($sformatf("MBIST_STATUS %h early in the run, expected 0", status));
-    core_reset_quiet(5);
+    core_reset_quiet();
     start_cycle = cycle;
 
     poll_status(1'b1, 200, status, done_cycle);
@@ -1726,7 +1713,8 @@
       rst_n = 1'b0;
       wait_cycles(3);
       mbist_mode = 1'b0;
-      wait_cycles(3);
+      hold_reset();
+      @(posedge clk);
       #(period_ns * 0.6);
       rst_n = 1'b1;
       play_drained(0);
