@@ -92,7 +92,7 @@ violation and nine surviving mutants, two of which new tests now catch
 bench, coverage, mutation and gate-level checks passed on r29's build; no
 whole run includes them yet.
 
-After that (commits 7c7831a, c533086, c5af8ae, on the head; no whole run, mutation run or CI run includes them yet): the run `tap` checks BYPASS paused in Pause-DR, and a scratch copy of the RTL with surviving mutant 96 of the third draw fails it (the RTL passes all twelve runs in 18.5 s); `make proofs`, an own check and a CI step, proves from reset that surviving mutant 100 of the second draw changes only the idle macros' write data, and fails with every pin counted (frame 3718), its bad input. Commit a0b6542 (merged as 57c3a66) adds to the run `core_reset` a core reset in scan capture and the request store held full at each of its 15 positions; scratch copies of the RTL with mutants 9 and 109 of the third draw fail it, and the RTL passes all twelve runs in 20.6 s on 57c3a66. Mutant 99 (P's quad valid without reset) still survives: it shows only under a core reset of one clk edge, which the synchronizer never gives in functional mode and which the Adamant-TL1 Interface Specification, section 8 (at least four reg_clk cycles low) rules out; a scratch bench with such a pulse in scan mode catches it, and no legal test was found. Mutants 19 (one LFSR bit of the pseudo-random policy) and 98 (the first usable victim group) still survive with no test. Every reset of the run `core_reset`, its power-up included, now holds rst_n low for at least four reg_clk cycles with clk and reg_clk running, as section 8 asks, and the run reports any reset of rst_n or reg_rst_n shorter than four reg_clk periods. Its four older mid-traffic resets keep their segments, expected outputs and counter checks and their assert and release points within the clk cycle; each now also checks that req_ready rises at the third or fourth clk edge after rst_n rises and that a quad offered from the first cycle after the release is taken at the first edge at which req_ready is high (section 8.1). The sub-cycle pulse with both outputs held became a reset of the same length as the others, since the interface defines no shorter one. With these resets, scratch copies of the RTL with mutants 9 and 109 still fail the run `core_reset` ("req_ready is 1 in reset or memory test" at cycle 4795, and "miss request for line f00159, which no select names" at cycle 8401), and the RTL passes all twelve runs in 12.9 s. The other runs still apply resets shorter than section 8 asks, as a scratch copy of the bench with the width check on in every run showed: the power-up of every other run (reg_rst_n low for 30.4 ns and rst_n for 31.1 ns, three reg_clk edges each; the run `directed` powers up a second time for its replacement case), four core resets of 4 ns in `directed`, two of 8 ns, two of 4 ns and a reg_rst_n of 37.8 ns in `regport`, and core resets of 5 ns and 6 ns in `mbist`. A power-up of four reg_clk cycles in every run passes all twelve runs, but moves the workload run's window (bench_workload_from_ns from 358 to 388 ns), beyond the 2% that the sign-off command's record check allows against `runs/signoff.csv`, so it waits for a recorded run.
+After that (commits 7c7831a, c533086, c5af8ae, on the head; no whole run, mutation run or CI run includes them yet): the run `tap` checks BYPASS paused in Pause-DR, and a scratch copy of the RTL with surviving mutant 96 of the third draw fails it (the RTL passes all twelve runs in 18.5 s); `make proofs`, an own check and a CI step, proves from reset that surviving mutant 100 of the second draw changes only the idle macros' write data, and fails with every pin counted (frame 3718), its bad input. Commit a0b6542 (merged as 57c3a66) adds to the run `core_reset` a core reset in scan capture and the request store held full at each of its 15 positions; scratch copies of the RTL with mutants 9 and 109 of the third draw fail it, and the RTL passes all twelve runs in 20.6 s on 57c3a66. Mutant 99 (P's quad valid without reset) still survives: it shows only under a core reset of one clk edge, which the synchronizer never gives in functional mode and which the Adamant-TL1 Interface Specification, section 8 (at least four reg_clk cycles low) rules out; a scratch bench with such a pulse in scan mode catches it, and no legal test was found. Mutants 19 (one LFSR bit of the pseudo-random policy) and 98 (the first usable victim group) still survive with no test. Every reset of the run `core_reset`, its power-up included, now holds rst_n low for at least four reg_clk cycles with clk and reg_clk running, as section 8 asks, and the run reports any reset of rst_n or reg_rst_n shorter than four reg_clk periods. Its four older mid-traffic resets keep their segments, expected outputs and counter checks and their assert and release points within the clk cycle; each now also checks that req_ready rises at the third or fourth clk edge after rst_n rises and that a quad offered from the first cycle after the release is taken at the first edge at which req_ready is high (section 8.1). The sub-cycle pulse with both outputs held became a reset of the same length as the others, since the interface defines no shorter one. With these resets, scratch copies of the RTL with mutants 9 and 109 still fail the run `core_reset` ("req_ready is 1 in reset or memory test" at cycle 4795, and "miss request for line f00159, which no select names" at cycle 8401), and the RTL passes all twelve runs in 12.9 s. Commit 58b308b extends this to every run: the power-up of every run and every other core or register-port reset (four core resets in `directed`, four core resets and a reg_rst_n in mid-access in `regport`, and the two core resets in `mbist`) now hold the reset for at least four reg_clk cycles, and every run checks every rise of rst_n and reg_rst_n against that minimum. No case, check or expected value changed, since each expectation is taken from the release. A scratch copy of the bench with the old reg_rst_n of `regport` and the old mid-test reset of `mbist` fails both runs on the width check. The RTL passes all twelve runs in 12.5 s. The longer power-up moves the workload run's window: bench_workload_from_ns goes from 358 to 388 ns, beyond the 2% that the sign-off command's record check allows against `runs/signoff.csv`, and bench_workload_to_ns from 3018 to 3048 ns, within it. The record check was not run, and it is expected to fail on the first figure until a recorded run takes it. The throughput figures are unchanged.
 
 ## Status
 
