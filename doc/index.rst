@@ -23,8 +23,8 @@ listed below.
    * - `Adamant-TL1 Design Review <design_review.html>`_
      - Findings of the plan's reviews and of the wait-store change's review,
        with their fixes and tests
-   * - `Adamant-TL1 Release 1.0 Notes <release.html>`_
-     - Release commit, contents, tool versions, figures, release bars, open
+   * - `Adamant-TL1 Release Notes <release.html>`_
+     - Each release: commit, contents, tool versions, figures, release bars, open
        items and known weaknesses
    * - `Adamant-TL1 protocol models <models.html>`_
      - Murphi models of the miss, fill, replay and retire rules, their results
