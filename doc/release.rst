@@ -346,3 +346,43 @@ flow reads, and no design file:
   third draw in scratch copies. Mutants 19, 98 and 99 still survived then,
   and the older resets of ``core_reset`` were shorter than the interface's
   reset rule. Release 1.1 (part A) takes these up.
+
+B.9 The closing runs before release 1.0
+---------------------------------------
+
+The closure work (run records r14 to r18) brought the project's clock-tree
+check and global routing within their bounds on the frozen RTL:
+
+* r16, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+  3f21a9f, ended SIGNOFF FAIL after 177 minutes: the electrical check failed
+  on ``trst_n`` reaching a register's reset pin with no buffer between, and
+  four timing checks ended in ERROR when the functional mode's audit at SS
+  outran the command's 60 minutes beside a second sign-off run.
+* r17, from commit 737049a, which gives input ports their buffer back after
+  the repairs of global routing, was cut off by a shutdown of the machine and
+  has no verdict.
+* r18, from commit 9bbef97 (r17's design, the sign-off command's time-outs
+  doubled), ended SIGNOFF OPEN after 186 minutes: 27 checks passed, the goals
+  check open on the cold 1:1 fill figure alone, every own check passing,
+  ``clk`` skew 38.3 ps at SS against 40, no global-route overflow and no
+  routing violation. Its layout is the release's.
+
+Closed by that work: clock gates whose registers spread are copied, one copy
+for each 26 um tile of their registers, and ``clk`` skew with extracted
+parasitics fell from 54.9 ps (r13) to 38.3 ps at SS, 29.7 ps at TT and
+28.1 ps at FF, the tree's wire from 179 mm to 93 mm (Adamant-TL1
+Specification, section 10.4; r15, r16, r18); global-route overflow fell from
+1,780 tracks (1,549 after repair) in r13 to none at the end of the closing
+run's global route, as the copies removed the chains and gated subtrees that
+crossed the wait store, the macro channels are held to 35% density during
+global placement, the crossbar's write data stands in the channel its macro's
+pins face, and the placer keeps a margin on routing capacity (section 10.3;
+r15); the review of the wait-store change, rows WS-1 to WS-5 (Adamant-TL1
+Design Review, section 5); a slew limit that hold repair after global routing
+had broken (0.42 ns against 0.32 ns at a reorder macro's mask pins); the
+timing triage script, the equivalence target and CI in two branches.
+
+CI from clean clones with an empty HOME passed in 18 min 5 s (7caeaf2),
+19 min 56 s (c1f85a7) and 18 min 54 s (133c3ae, beside the gate-level check);
+one of f8d5aff failed the design check on a thirteenth bench run (run record
+r24). Run one after another, the same checks had taken 33 min 47 s.
