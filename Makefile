@@ -269,9 +269,11 @@ congestion-picture:
 #             command ran two at a time with four jobs and with six;
 #             once the function branch has ended, the equivalence proof (four
 #             threads) and the floorplan and scan check (one) beside it
-#   proofs    from the start, beside both: the proof that one surviving
+#   proofs    from the start, beside both: the proofs that a surviving
 #             mutant of the memory BIST controller shows at no pin that is
-#             read, and its bad input (one thread, about a minute)
+#             read and that one of the pass planner shows at no port under
+#             the reset rule, and their bad inputs (one thread, about nine
+#             minutes)
 # so that no more than ten threads run at once. Each step writes its output
 # to build/ci/STEP.log, which is printed whole when the step ends, with its
 # time; build/ci/times lists the steps. CI fails if any step fails, once

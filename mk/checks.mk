@@ -61,36 +61,23 @@ check-clocks:
 # on once the test has finished) changes only the macros' write data while
 # they are not written: proved from reset, with write data counted only
 # under its enable.
-proofs:
-	$(PYTHON) tests/proofs/prove_change.py tests/proofs/mbist_operation_after_finish.patch \
-	  --out $(CHECKS_BUILD)/proofs/mbist_operation_after_finish
-
+#
 # Mutant 99 of the mutation check's third draw (P's quad valid flag without
 # its reset) under the interface's reset rule: rst_n low for at least four clk
 # cycles, the length in scan shift, where clk runs at the reg_clk rate (forty
 # in functional mode). The kept registers are P's, the core reset
-# synchronizer's and the three valid flags that feed P. The lemma is proved
-# in about 11 s; the port step was still undecided after 600 s, so this target
-# ends in ERROR and stays out of proofs and CI.
+# synchronizer's and the three valid flags that feed P. The lemma takes about
+# 11 s, the port step, after merging the registers that induction shows
+# equal, about 6 minutes.
 RESET_RULE_KEEP := --keep '^u_core_reset\.' --keep '^u_back\.u_pass_plan\.' \
   --keep '^u_front\.u_alloc\.a_valid$$' --keep '^u_front\.u_wait_store\.pick_valid$$' \
   --keep '^u_front\.u_fill\.fill_write_next$$' --reset-only '^u_back\.u_pass_plan\.quad_valid$$'
 
-.PHONY: proof-reset-rule
-proof-reset-rule:
+proofs:
+	$(PYTHON) tests/proofs/prove_change.py tests/proofs/mbist_operation_after_finish.patch \
+	  --out $(CHECKS_BUILD)/proofs/mbist_operation_after_finish
 	$(PYTHON) tests/proofs/prove_reset_rule.py tests/proofs/pass_plan_quad_valid_reset.patch \
 	  $(RESET_RULE_KEEP) --timeout 600 --out $(CHECKS_BUILD)/proofs/pass_plan_quad_valid_reset
-
-# Its bad input: a core reset of one clk edge, which scan mode allows, must
-# break the lemma.
-.PHONY: proof-reset-rule-bad
-proof-reset-rule-bad:
-	mkdir -p $(CHECKS_BUILD)
-	! $(PYTHON) tests/proofs/prove_reset_rule.py tests/proofs/pass_plan_quad_valid_reset.patch \
-	  $(RESET_RULE_KEEP) --reset-cycles 1 --out $(CHECKS_BUILD)/proofs/one_edge_reset \
-	  > $(CHECKS_BUILD)/proof_reset_rule_bad.log 2>&1
-	grep 'proof: FAIL: pass_plan_quad_valid_reset.patch: a kept register differs in frame [0-9]* (the lemma fails)' \
-	  $(CHECKS_BUILD)/proof_reset_rule_bad.log
 
 # -----------------------------------------------------------------------------
 # Bad inputs
@@ -135,7 +122,8 @@ checks-bad:
 	@echo "checks-bad: every check failed on its bad input"
 
 # The same change with every pin counted in every cycle must fail: the
-# changed write data reaches the idle macros' pins after the test ends.
+# changed write data reaches the idle macros' pins after the test ends. So
+# must mutant 99 with a core reset of one clk edge, which scan mode allows.
 .PHONY: proofs-bad
 proofs-bad:
 	mkdir -p $(CHECKS_BUILD)
@@ -143,3 +131,8 @@ proofs-bad:
 	  --out $(CHECKS_BUILD)/proofs/unmasked > $(CHECKS_BUILD)/proofs_bad.log 2>&1
 	grep 'proof: FAIL: mbist_operation_after_finish.patch shows at the pins in frame [0-9]* after reset (every pin' \
 	  $(CHECKS_BUILD)/proofs_bad.log
+	! $(PYTHON) tests/proofs/prove_reset_rule.py tests/proofs/pass_plan_quad_valid_reset.patch \
+	  $(RESET_RULE_KEEP) --reset-cycles 1 --out $(CHECKS_BUILD)/proofs/one_edge_reset \
+	  > $(CHECKS_BUILD)/proof_reset_rule_bad.log 2>&1
+	grep 'proof: FAIL: pass_plan_quad_valid_reset.patch: a kept register differs in frame [0-9]* (the lemma fails)' \
+	  $(CHECKS_BUILD)/proof_reset_rule_bad.log

@@ -389,7 +389,7 @@ def main():
     lemma_size = f"{stats.group(3)} registers"
 
     # The ports, with the registers that the lemma holds equal merged
-    text, stats = reach(out, "ports", arguments.timeout)
+    text, stats = reach(out, "ports", arguments.timeout, merge=True)
     size = (f"lemma {lemma_size}, ports {stats.group(1)} inputs and {stats.group(3)} registers; a side keeps "
             f"{kept['clk']} clk register cells ({kept['gated']} of all gated) and cuts {kept['cut clk registers']} "
             f"more, {kept['macros']} macros, {kept['cut registers']} other registers and {kept['cut gates']} "
@@ -429,9 +429,11 @@ def miter(out, kind, command):
         fail("Yosys wrote no and-inverter graph")
 
 
-def reach(out, kind, timeout):
-    """ABC's property-directed reachability on OUT/KIND.aig."""
-    text = run(["yosys-abc", "-c", f"read_aiger {out / f'{kind}.aig'}; print_stats; &get; &scl; &put; "
+def reach(out, kind, timeout, merge=False):
+    """ABC's property-directed reachability on OUT/KIND.aig, with MERGE after
+    merging the registers that induction shows equal (signal correspondence)."""
+    reduce = "&get; &scl; &scorr; &put; print_stats" if merge else "&get; &scl; &put"
+    text = run(["yosys-abc", "-c", f"read_aiger {out / f'{kind}.aig'}; print_stats; {reduce}; "
                                    f"pdr -T {timeout}"],
                out / f"abc_{kind}.log", timeout + 120)
     stats = re.search(r"i/o\s*=\s*(\d+)/\s*(\d+)\s+lat\s*=\s*(\d+)", text)
