@@ -92,7 +92,7 @@ violation and nine surviving mutants, two of which new tests now catch
 bench, coverage, mutation and gate-level checks passed on r29's build; no
 whole run includes them yet.
 
-After that (commits 7c7831a, c533086, c5af8ae, on the head; no whole run, mutation run or CI run includes them yet): the run `tap` checks BYPASS paused in Pause-DR, and a scratch copy of the RTL with surviving mutant 96 of the third draw fails it (the RTL passes all twelve runs in 18.5 s); `make proofs`, an own check and a CI step, proves from reset that surviving mutant 100 of the second draw changes only the idle macros' write data, and fails with every pin counted (frame 3718), its bad input. Commit a0b6542 (merged as 57c3a66) adds to the run `core_reset` a core reset in scan capture and the request store held full at each of its 15 positions; scratch copies of the RTL with mutants 9 and 109 of the third draw fail it, and the RTL passes all twelve runs in 20.6 s on 57c3a66. Mutant 99 (P's quad valid without reset) still survives: it shows only under a core reset of one clk edge, which the synchronizer never gives in functional mode and which the Adamant-TL1 Interface Specification, section 8 (at least four reg_clk cycles low) rules out; a scratch bench with such a pulse in scan mode catches it, and no legal test was found. `make proof-reset-rule` models the reset rule (rst_n low for at least four clk cycles, modes changing only in reset) and proves in about 11 s that the mutant's copy of P keeps every register equal to the design's except quad valid, which differs only while the core is in reset; the step to the ports was still undecided after 600 s, so the mutant is not yet shown unobservable and the target stays out of `make proofs` and CI (`make proof-reset-rule-bad`, a one-edge reset, breaks the lemma in frame 3). Mutants 19 (one LFSR bit of the pseudo-random policy) and 98 (the first usable victim group) still survive with no test. A weakness found on the way: the older resets of the run `core_reset` hold rst_n low for 2 to 4 clk cycles, shorter than section 8 asks; the new ones follow it.
+After that (commits 7c7831a, c533086, c5af8ae, on the head; no whole run, mutation run or CI run includes them yet): the run `tap` checks BYPASS paused in Pause-DR, and a scratch copy of the RTL with surviving mutant 96 of the third draw fails it (the RTL passes all twelve runs in 18.5 s); `make proofs`, an own check and a CI step, proves from reset that surviving mutant 100 of the second draw changes only the idle macros' write data, and fails with every pin counted (frame 3718), its bad input. Commit a0b6542 (merged as 57c3a66) adds to the run `core_reset` a core reset in scan capture and the request store held full at each of its 15 positions; scratch copies of the RTL with mutants 9 and 109 of the third draw fail it, and the RTL passes all twelve runs in 20.6 s on 57c3a66. Mutant 99 (P's quad valid without reset) still survives: it shows only under a core reset of one clk edge, which the synchronizer never gives in functional mode and which the Adamant-TL1 Interface Specification, section 8 (at least four reg_clk cycles low) rules out; a scratch bench with such a pulse in scan mode catches it, and no legal test was found. `make proofs` now also proves mutant 99 unobservable at every port under the reset rule of that section (rst_n low for at least four clk cycles, the scan-shift length, modes changing only in reset, other inputs free; macros, other clock domains and the unkept clk registers cut into shared inputs and compared pins): a lemma that the mutant's P differs only in quad valid and only inside a reset (11 s), then the ports (about 6 minutes); with a one-edge reset the lemma fails in frame 3, its bad input in `make proofs-bad`. No CI run includes it yet. Mutants 19 (one LFSR bit of the pseudo-random policy) and 98 (the first usable victim group) still survive with no test. A weakness found on the way: the older resets of the run `core_reset` hold rst_n low for 2 to 4 clk cycles, shorter than section 8 asks; the new ones follow it.
 
 ## Status
 
