@@ -55,7 +55,7 @@ over all paths of the mode, output ports included.
 
 ## Open
 
-- **Other mutant draws.** Seeds 2 and 3 of the mutation check (r31) left mutants uncaught; tests now catch 9, 19, 96, 98 and 109 in scratch copies of the RTL, and mutant 100 is proved unobservable. Mutant 99 (the pass planner's quad flag without its reset) shows only under a core reset shorter than the interface allows. The draws run again with the release.
+- **Other mutant draws.** Seeds 2 and 3 of the mutation check (r31) left mutants uncaught; tests now catch 9, 19, 96, 98 and 109 in scratch copies of the RTL, and mutant 100 is proved unobservable. Mutant 99 (the pass planner's quad flag without its reset) is proved unobservable at the ports under the interface's reset rule by `make proofs`, which fails with a one-edge reset. The draws run again with the release.
 - **Output-queue mutant.** The sign-off command's own draw leaves one mutant of the output queue, which cannot be reached (Adamant-TL1 Specification, section 11.4).
 - **Timing margins.** `clk` skew is 38.3 ps at SS against the own bound of 40, and hold at FF is +5.6 ps over the 8 ps uncertainty.
 - **Model margins.** The timing models carry margins of up to 3.8 ps. They were measured on this layout (r32), so another layout needs `make view-margins` again.
