@@ -42,7 +42,8 @@ A.2 Changes since release 1.0
   reset, and pins groups 0 and 1 so that the first usable group is visible;
   the run ``tap`` checks BYPASS paused in Pause-DR; the run ``core_reset``
   resets in scan capture and with the request store full at each position;
-  ``make proofs`` proves mutant 100 unobservable.
+  ``make proofs`` proves mutant 100 unobservable, and mutant 99 unobservable at
+  the ports under the interface's reset rule (it fails with a one-edge reset).
 * Every reset of the run ``core_reset`` follows the interface's rule of four
   ``reg_clk`` cycles, and the run checks it. So does every reset of the other runs, and the bench checks the width of every reset.
 * The README is short; the history of runs and candidates is in this
