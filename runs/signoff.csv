@@ -1,14 +1,15 @@
 name,figure,value
-tl1,bench_cycles,3348
+tl1,bench_cycles,3378
 tl1,bench_fill_cycles_per_line,8
-tl1,bench_fill_cycles_per_line_cold,20.11
+tl1,bench_fill_cycles_per_line_cold,20
+tl1,bench_fill_cycles_per_line_cold_settling,20.11
 tl1,bench_fill_cycles_per_line_minified,8
 tl1,bench_hit_latency_cycles,10
 tl1,bench_hit_quads_per_kcycle,1000
 tl1,bench_workload_fill_owed_pct,64.8
-tl1,bench_workload_from_ns,358
+tl1,bench_workload_from_ns,388
 tl1,bench_workload_quads_per_kcycle,902.3
-tl1,bench_workload_to_ns,3018
+tl1,bench_workload_to_ns,3048
 tl1,cell_area_um2,17535.6
 tl1,core_area_um2,50047.9
 tl1,die_area_um2,52037.3
@@ -17,7 +18,7 @@ tl1,exceptions,21
 tl1,hold_slack_ns,0.005607
 tl1,max_delays_ns,11
 tl1,period_ns,1
-tl1,power_mw,72.8932
+tl1,power_mw,73.4655
 tl1,setup_slack_ns,0.056109
 tl1,synth_cells,77445
 tl1,timed_endpoints,174738
