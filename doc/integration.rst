@@ -1014,10 +1014,13 @@ The table gives the known limits with the run that measured each.
      - Figure and cause
      - Run
    * - Cold 1:1 fill rate (own goal of 20 cycles a line)
-     - 20.11 cycles a line over 53 lines, from a one-time settling of about
-       six cycles after the reorder buffer first fills. Listed as pending. The
-       specification's fill rate of 8 cycles a line is met
-     - r14
+     - 20.00 cycles a line over 48 lines in the steady state that the
+       Adamant-TL1 Specification, section 11.6 derives, the banks' bound, so
+       the goal is met. Over the lines requested after the reorder buffer
+       first fills the figure is 20.11, from a one-time settling of about six
+       cycles, which the bench prints with no bound. The specification's fill
+       rate of 8 cycles a line is met
+     - r14, r33
    * - ``clk`` skew against the tree's bound of 40 ps
      - 54.9 ps on the layout of r13, 38.3 ps on the layout of r18 (1.7 ps
        under the bound; the tree builder's own skew varied from 24 to 48 ps
@@ -1281,7 +1284,8 @@ another layout fails it.
 
 With the margins every arc of the three models is as hard as the block or
 harder, and the hardest arcs are the same as above (at most +8.78 ps), so the
-comparison passes at SS, TT and FF (run r32). The margins take from the chip
+comparison passes at SS, TT and FF (run r32, and again in the views of
+release 1.1, run r33). The margins take from the chip
 no more than the two timers' difference on each arc, rounded up.
 
 The cause is the timer that writes the model. ``make view-timers`` times the

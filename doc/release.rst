@@ -13,10 +13,10 @@ A Release 1.1
 A.1 Release
 -----------
 
-Release 1.1 of tl1 is commit the commit that this part first appeared in, the candidate named by the README. Its layout is release 1.0's: the RTL
-stays frozen at 42d8d57, and no file that the flow reads changed, so the flow
-rebuilt the final DEF, netlist and GDS byte for byte (section A.3). It is
-judged by the runs of section A.3, from a clean checkout of that commit.
+Release 1.1 of tl1 is commit 6e3e91d. Its layout is release 1.0's: the RTL
+stays frozen at 42d8d57 and no file that the flow reads changed, so the flow
+rebuilt the final DEF and netlist byte for byte (section A.3). It is
+signed off: its release run ended SIGNOFF PASS (section A.3).
 
 A.2 Changes since release 1.0
 -----------------------------
@@ -52,9 +52,79 @@ A.2 Changes since release 1.0
 A.3 Runs
 --------
 
-The record run, the release run, the views and the mutation check's other
-draws run from a clean checkout of the candidate; their results follow in the
-next commit.
+Run record r33 holds the release's runs, each from a clean clone of 6e3e91d:
+
+* ``make signoff SIGNOFF_ARGS=--record`` with an empty build folder, 22:35
+  to 23:34 UTC: ``SIGNOFF PASS tl1: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, record``, and every own check passed, the proofs
+  of mutants 99 and 100 among them. The final DEF and netlist equal release
+  1.0's byte for byte; the GDS differs only in its header dates.
+* ``signoff run -j 8 signoff/tl1.toml --release`` on that build:
+  ``SIGNOFF PASS tl1: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels`` after 52 minutes, the record check passing 26 of 26 against the
+  figures that the record run wrote.
+* ``make views`` on a copy of that build: every read-back passed, and the
+  models with their margins compare with the block at SS, TT and FF with no
+  arc easier and none more than 8.78 ps harder.
+* ``signoff run --only mutants --seed 2`` and ``--seed 3``: 30 of 30 and 19
+  of 20 each; the survivors are mutants 100 and 99, which ``make proofs``
+  proves unobservable.
+* CI, ``.ci/run`` from a clean clone with an empty HOME: passed in 13 min 33 s, beside
+  the release run.
+
+A.4 Figures
+-----------
+
+From the record run r33; the tool versions are those of part B, section B.3,
+unchanged.
+
+==========================================  ==========================  ======================
+Target                                      Specification               Release 1.1 (r33)
+==========================================  ==========================  ======================
+Setup at SS, ``clk`` at 1.0 GHz             slack at least 0            +56.1 ps (func),
+                                                                        +60.5 ps (mbist),
+                                                                        +843.9 ps (shift)
+Hold at FF, TT, SS                          slack at least 0            +5.6, +12.4, +17.8 ps
+Conflict-free hits                          1000 quads a 1000 cycles    1000
+Sustained fills                             at most 8 cycles a line     8.00
+Hit latency, empty buffer                   at most 10 cycles           10
+Cold 2:1 minified fills (own goal)          at most 8 cycles a line     8.00
+Cold 1:1 fills (own goal), steady state     at most 20 cycles a line    20.00 (settling 20.11)
+Size                                        about 47,000, at most       77,445 cells
+                                            94,000 instances            synthesized
+Power on the workload (estimate)            none                        73.5 mW
+Static IR drop at 1.25 times peak           at most 3% a rail           1.52% VDD, 1.56% VSS
+``clk`` skew, extracted (own)               at most 40 ps               38.3 ps SS
+Routing, DRC, LVS                           clean                       clean
+Timing models against the block (own)       at most 2 ps easier         0 arcs easier
+==========================================  ==========================  ======================
+
+The power figure is 0.6 mW above release 1.0's because the bench's power-up
+now keeps the reset rule, which moves the workload window 30 ns later.
+
+A.5 Open items and known weaknesses
+-----------------------------------
+
+Nothing is on the pending list. The weaknesses of part B, section B.7 stand,
+except those that release 1.1 closed (the cold fill goal, the views' model
+comparison, the replacement-order case outside the release, the capture
+check's absence). Added or changed:
+
+* Mutants 99 and 100 of the other draws survive the bench. Each is proved
+  unobservable (``make proofs``); the proof of 99 holds under the interface's
+  reset rule only, models the reset in whole clk cycles of at least four, and
+  its bad input fails the proof's lemma rather than a port compare.
+* The model margins were measured on this layout (r32) and apply to it; a
+  change of the layout or the tools needs ``make view-margins`` again, and
+  the comparison fails until then.
+* The bench's reset width check was seen to fail only on two of the resets
+  it now lengthens, and the check of the first quad after a release was not
+  seen to fail. The capture check of the run ``core_reset`` may read the
+  interface's "to be ignored" (Adamant-TL1 Interface Specification, section
+  8.4) more strictly than it needs to.
+* The timed pseudo-random stream of the replacement case depends on exact
+  cycle timing from reset; it passed the gate-level check on both netlists
+  (r33).
 
 B Release 1.0
 =============

@@ -12,27 +12,30 @@ synthesized cells.
 
 ![Final layout](doc/layout.png)
 
-The final layout as placement density, without wires (`make picture`): the
+The release layout as placement density, without wires (`make picture`, drawn
+from the build of r18, the same layout byte for byte): the
 reorder macros in a row over the texel pins on the south edge, the banks in
 the north-east, the register port and test pins on the west edge.
 
 ## Release
 
-Release 1.1 of tl1 is the layout of release 1.0 (RTL frozen at 42d8d57;
-final DEF and netlist byte for byte as in r21, r26, r29 and r32) with the cold
-fill figure measured in its steady state, timing models with margins, and new
-tests. This commit is its candidate: the record run, the release run, the
-views and the mutation check's other draws run from a clean checkout of it,
-and the next commit gives their results here. Release 1.0 (689495e) is not
-signed off: its cold 1:1 fill goal read 20.11 over a window that counted a
-one-time settling (Adamant-TL1 Release Notes, part B).
+Release 1.1 of tl1 is commit **6e3e91d**. It is **signed off**: from a clean
+checkout of it on an empty build folder, `make signoff SIGNOFF_ARGS=--record`
+ended **SIGNOFF PASS** (29 passed) with every own check passing, and
+`signoff run -j 8 signoff/tl1.toml --release` on the same build ended
+**SIGNOFF PASS** (30 passed, the record check 26 of 26; run record r33). `make views` on a copy of that build
+passed every read-back, and the timing models, which carry margins on the
+arcs that the router's timer makes easier, compare with the block at SS, TT
+and FF with no arc easier. The layout is release 1.0's (RTL frozen at
+42d8d57; final DEF and netlist byte for byte as in r21). Release 1.0
+(689495e) was not signed off, on a cold fill window that counted a one-time
+settling. The Adamant-TL1 Release Notes give both releases, and `runs/` holds a
+record of every run that decided something.
 
 ## Targets
 
-From r32, `make signoff` from a clean checkout of b301d57 (the same layout),
-and, for the cold fill rows, the sign-off command's bench and goals checks on
-r32's build with this commit's bench; a slack is the sign-off command's figure
-over all paths of the mode, output ports included.
+From the record run r33 of commit 6e3e91d (the sign-off command's figures,
+over all paths of a mode, output ports included) and its views.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -46,23 +49,24 @@ over all paths of the mode, output ports included.
 | Cold 1:1 fills (own goal, the banks' bound), steady state | at most 20 cycles a line | 20.00 over 48 lines (settling figure 20.11) |
 | Size | about 47,000 instances, at most 94,000 | 77,445 cells synthesized |
 | Outline | 46% starting utilization, 1.5:1, die 52,037 um2 | core 272.592 x 183.600 um, die 276.912 x 187.920 um |
-| Static IR drop at 1.25 times peak | at most 3% a rail | 1.52% VDD, 1.56% VSS (estimate) |
+| Static IR drop at 1.25 times peak | at most 3% a rail | 1.52% VDD, 1.56% VSS (estimate on estimated macro power) |
 | Routing, DRC, LVS | M1 to M7 signal, clean | 0 violations, pass |
 | `clk` skew, extracted (own) | at most 40 ps | 38.3 ps SS |
-| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | lines 100%, branches 99.8%; 30 of 30, 19 of 20 |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | lines 100%, branches 99.8%; 30 of 30, 19 of 20 (the survivor cannot be reached) |
 | Equivalence, own checks | final netlist equals RTL; all pass | proved; all pass |
-| Timing models against the block (own) | at most 2 ps easier, 10 ps harder | 0 arcs easier, at most 8.78 ps harder (r32, with margins) |
+| Timing models against the block (own) | at most 2 ps easier, 10 ps harder | 0 arcs easier at SS, TT, FF; at most 8.78 ps harder |
 
 ## Open
 
-- **Other mutant draws.** Seeds 2 and 3 of the mutation check (r31) left mutants uncaught; tests now catch 9, 19, 96, 98 and 109 in scratch copies of the RTL, and mutant 100 is proved unobservable. Mutant 99 (the pass planner's quad flag without its reset) is proved unobservable at the ports under the interface's reset rule by `make proofs`, which fails with a one-edge reset. The draws run again with the release.
-- **Output-queue mutant.** The sign-off command's own draw leaves one mutant of the output queue, which cannot be reached (Adamant-TL1 Specification, section 11.4).
+Nothing is on the pending list. Known weaknesses, each with its record:
+
+- **Mutants.** The mutation check's other draws, run again on the release (r33), leave one survivor each: mutant 100 (seed 2) and mutant 99 (seed 3), which `make proofs` proves unobservable, 99 only under the interface's reset rule and with a model of whole clk cycles; its bad input (a one-edge reset) fails the proof's lemma, not a port compare. The command's own draw leaves the output-queue mutant, which cannot be reached (Adamant-TL1 Specification, section 11.4).
 - **Timing margins.** `clk` skew is 38.3 ps at SS against the own bound of 40, and hold at FF is +5.6 ps over the 8 ps uncertainty.
-- **Model margins.** The timing models carry margins of up to 3.8 ps. They were measured on this layout (r32), so another layout needs `make view-margins` again.
-- **Estimates.** Macro timing, power and IR rest on the kit's typical-only macro views. One extraction serves every corner.
+- **Model margins.** The timing models carry margins of up to 3.8 ps, measured on this layout (r32); another layout needs `make view-margins` again.
+- **Estimates.** Macro timing, power and IR rest on the kit's typical-only macro views, and one extraction serves every corner.
 - **Size.** 77,445 cells against the estimate of 47,000, within the ceiling of 94,000, because of the wait store (review row WS-2).
-- **Sampled or partial checks.** The DRC deck has run on three draws of 107 of the die's 532 windows. Scan capture is checked on random states only, and no test patterns or fault coverage exist. The project's equivalence step merges clock-gate copies; the sign-off command's check does not.
-- **Bench.** Every reset of every run now keeps the interface's four `reg_clk` cycles, and the bench checks each. The capture check in the run `core_reset` may read Interface Specification section 8.4 ("to be ignored") more strictly than it needs to.
+- **Sampled or partial checks.** The DRC deck has run on three draws of 107 of the die's 532 windows. Scan capture is checked on random states, with no test patterns or fault coverage. The project's equivalence step merges clock-gate copies; the sign-off command's check does not.
+- **Bench.** Every reset of every run keeps the interface's four `reg_clk` cycles and is checked, but the width check was seen to fail only on two of the lengthened resets, and the check of the first quad after a release never. The capture check in the run `core_reset` may read Interface Specification section 8.4 ("to be ignored") more strictly than it needs to.
 
 ## Build and test
 
@@ -75,9 +79,10 @@ It runs, in two branches of at most ten threads, the sign-off command's lock,
 design, bench, coverage and mutation checks, the proofs of `make proofs`, and
 synthesis to global placement with the flow's own check, the early sign-off of
 the constraints, the equivalence of the placed netlist and the floorplan and
-scan check. From a clean clone of 133c3ae with an empty HOME, `.ci/run` passed in
-18 min 54 s on the 15-core machine (run record r31); the release's CI run is
-given with its results. Each step's log is in `build/ci`.
+scan check. From a clean clone of the release commit 6e3e91d with an empty build folder
+and an empty HOME, `.ci/run` passed in 13 min 33 s on the 15-core machine,
+beside the release run (run record r33); the proofs were the longest step
+(813 s). Each step's log is in `build/ci`.
 
 | Target | What it does |
 |---|---|
@@ -92,7 +97,7 @@ given with its results. Each step's log is in `build/ci`.
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, OpenROAD-flow-scripts with ASAP7, Verilator, Yosys,
 OpenROAD, OpenSTA and KLayout, and the sign-off command `signoff`, whose
-verdict is the project's sign-off. `tools/README.rst` says which tool runs
+verdict is the project's sign-off. Tools of the tl1 flow, in `tools/`, says which tool runs
 each step. `build/` may be a link to a folder elsewhere.
 
 ## Repository
