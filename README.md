@@ -13,24 +13,24 @@ synthesized cells.
 ![Final layout](doc/layout.png)
 
 The release layout as placement density, without wires (`make picture`, drawn
-from the build of r18, the same layout byte for byte): the
-reorder macros in a row over the texel pins on the south edge, the banks in
-the north-east, the register port and test pins on the west edge.
+from the build of r18, the same layout byte for byte): the reorder macros in a
+row over the texel pins on the south edge, the banks in the north-east, the
+register port and test pins on the west edge.
 
 ## Release
 
 Release 1.1 of tl1 is commit **6e3e91d**. It is **signed off**: from a clean
 checkout of it on an empty build folder, `make signoff SIGNOFF_ARGS=--record`
-ended **SIGNOFF PASS** (29 passed) with every own check passing, and
-`signoff run -j 8 signoff/tl1.toml --release` on the same build ended
-**SIGNOFF PASS** (30 passed, the record check 26 of 26; run record r33). `make views` on a copy of that build
-passed every read-back, and the timing models, which carry margins on the
-arcs that the router's timer makes easier, compare with the block at SS, TT
-and FF with no arc easier. The layout is release 1.0's (RTL frozen at
-42d8d57; final DEF and netlist byte for byte as in r21). Release 1.0
+ended **SIGNOFF PASS** (29 passed) with every own check passing, and `signoff
+run -j 8 signoff/tl1.toml --release` on the same build ended **SIGNOFF PASS**
+(30 passed, the record check 26 of 26; run record r33). `make views` on a copy
+of that build passed every read-back, and the timing models, which carry
+margins on the arcs that the router's timer makes easier, compare with the
+block at SS, TT and FF with no arc easier. The layout is release 1.0's (RTL
+frozen at 42d8d57; final DEF and netlist byte for byte as in r21). Release 1.0
 (689495e) was not signed off, on a cold fill window that counted a one-time
-settling. The Adamant-TL1 Release Notes give both releases, and `runs/` holds a
-record of every run that decided something.
+settling. The Adamant-TL1 Release Notes give both releases, and `runs/` holds
+a record of every run that decided something.
 
 ## Targets
 
@@ -79,10 +79,10 @@ It runs, in two branches of at most ten threads, the sign-off command's lock,
 design, bench, coverage and mutation checks, the proofs of `make proofs`, and
 synthesis to global placement with the flow's own check, the early sign-off of
 the constraints, the equivalence of the placed netlist and the floorplan and
-scan check. From a clean clone of the release commit 6e3e91d with an empty build folder
-and an empty HOME, `.ci/run` passed in 13 min 33 s on the 15-core machine,
-beside the release run (run record r33); the proofs were the longest step
-(813 s). Each step's log is in `build/ci`.
+scan check. From a clean clone of the release commit 6e3e91d with an empty
+build folder and an empty HOME, `.ci/run` passed in 13 min 33 s on the 15-core
+machine, beside the release run (run record r33); the proofs were the longest
+step (813 s). Each step's log is in `build/ci`.
 
 | Target | What it does |
 |---|---|
@@ -97,8 +97,8 @@ beside the release run (run record r33); the proofs were the longest step
 The project needs the machine's synthesis, place-and-route, simulation and
 equivalence tools, OpenROAD-flow-scripts with ASAP7, Verilator, Yosys,
 OpenROAD, OpenSTA and KLayout, and the sign-off command `signoff`, whose
-verdict is the project's sign-off. Tools of the tl1 flow, in `tools/`, says which tool runs
-each step. `build/` may be a link to a folder elsewhere.
+verdict is the project's sign-off. Tools of the tl1 flow, in `tools/`, says
+which tool runs each step. `build/` may be a link to a folder elsewhere.
 
 ## Repository
 
@@ -109,7 +109,7 @@ each step. `build/` may be a link to a folder elsewhere.
 | `model/` | The Python reference model, the case generator and the Murphi models |
 | `tests/` | Generated cases, the bad inputs of the own checks, planted faults, proofs |
 | `flow/` | Flow settings, constraints by mode, hooks, floorplan, clock, scan, views and triage scripts |
-| `signoff/` | The sign-off configuration, the locked limits, the pending list, the own checks |
+| `signoff/` | The sign-off configuration, the locked limits, the own checks' scripts (a pending list when an item is open) |
 | `doc/` | Specification, interface, integration notes, design review, release notes, protocol models, pin order, bump map, pictures |
 | `runs/` | The table of runs, the recorded figures and a record of each run that decided something |
 | `tools/` | The make include and scripts that name the synthesis, place-and-route, simulation and equivalence tools, with their notes |
