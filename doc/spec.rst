@@ -1109,10 +1109,10 @@ requested after that pair write, and the window of the cold figure opens at its
 completion. The rule names no latency or count of lines: it follows from the
 stream and the fill protocol alone, and was set before the run that measured it.
 
-In the bench's cold segment at an L2 latency of 100 cycles, the buffer first
-fills at cycle 4157 with six lines owed; the last line requested before it has
-its last pair write at cycle 4251, and the window opens with the line requested
-at cycle 4264. Its 48 lines complete twenty cycles apart, 20.00 cycles a line.
+In the bench's cold segment at an L2 latency of 100 cycles (run ``fills`` of
+release 1.1, run record r33), the buffer first fills at cycle 4187 with six
+lines owed; the last line requested before it has its last pair write at cycle
+4281, and the window opens with the line requested at cycle 4294. Its 48 lines complete twenty cycles apart, 20.00 cycles a line.
 The bench also prints the figure over the lines requested after the first full
 cycle as the settling figure, with no bound: 20.11 cycles a line over 53 lines,
 since the first lines requested after the buffer fills complete 22, 20, 22 and
