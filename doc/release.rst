@@ -118,8 +118,7 @@ check's absence). Added or changed:
   change of the layout or the tools needs ``make view-margins`` again, and
   the comparison fails until then.
 * The bench's reset width check was seen to fail only on two of the resets
-  it now lengthens, and the check of the first quad after a release was not
-  seen to fail. The capture check of the run ``core_reset`` may read the
+  it now lengthens (run record r33, section 7). The capture check of the run ``core_reset`` may read the
   interface's "to be ignored" (Adamant-TL1 Interface Specification, section
   8.4) more strictly than it needs to.
 * The timed pseudo-random stream of the replacement case depends on exact

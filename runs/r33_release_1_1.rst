@@ -177,3 +177,39 @@ design, lvs, bench, crossings, equiv, parasitics, electrical, macros, slack,
 corners, rtl, power, coverage, ir, routing, gatesim, drc, exceptions, clocks,
 constrained, sdc, mutants, goals, faults, record). Release 1.1 is signed off.
 The record run's ``runs/signoff.csv`` is committed after the release commit.
+
+7 Checks of the release seen to fail
+====================================
+
+Each check that this release added was seen to fail on a bad input, in a
+scratch copy of the project:
+
+* the cold window's bound, set to 19: ``BENCH ERROR fills cycle 5407:
+  fill_cycles_per_line_cold: 960 cycles for 48 lines, more than 19 a line``
+  (r32);
+* the margin writer, on a margin whose arc the model lacks (``make
+  checks-bad``; r32);
+* the proof of mutant 99, with a one-edge reset: its lemma fails in frame 3
+  (``make proofs-bad``, in CI);
+* the reset width check, with the older ``reg_rst_n`` of the run ``regport``
+  and the older mid-test reset of ``mbist``: ``reg_rst_n low for 37.808 ns
+  with 38 clk and 4 reg_clk edges, under 4 reg_clk cycles`` and ``rst_n low for
+  5.000 ns with 5 clk and 0 reg_clk edges, under 4 reg_clk cycles``; the
+  other lengthened resets were not tried short;
+* the check that ``req_ready`` rises at the third or fourth edge after the
+  release, on a one-stage core reset synchronizer with the old 1.4 ns reset:
+  ``req_ready rose at edge 2 after rst_n rose, before the core left reset``;
+* the check that the first quad after a release is taken at the first edge at
+  which ``req_ready`` is high, on a bench whose source offers that quad five
+  cycles after the release (after this record's runs, on the head):
+  ``BENCH ERROR core_reset cycle 240: quad 1, offered from the first cycle
+  after the release, taken at edge -1, expected 240``, and at two more
+  releases;
+* the tests of mutants 19 and 98, on scratch copies of the RTL with each
+  written in (``miss request for line 00076e of quad 1330 (segment 10), which
+  the victim rule holds resident`` for 19; three placements of 98 each
+  failed the run ``directed``), and the sign-off command's draws of r33
+  report both caught.
+
+CI from a clean clone of 8bc578e (the release with its records and README),
+empty HOME, passed in 679 s.

@@ -66,7 +66,7 @@ Nothing is on the pending list. Known weaknesses, each with its record:
 - **Estimates.** Macro timing, power and IR rest on the kit's typical-only macro views, and one extraction serves every corner.
 - **Size.** 77,445 cells against the estimate of 47,000, within the ceiling of 94,000, because of the wait store (review row WS-2).
 - **Sampled or partial checks.** The DRC deck has run on three draws of 107 of the die's 532 windows. Scan capture is checked on random states, with no test patterns or fault coverage. The project's equivalence step merges clock-gate copies; the sign-off command's check does not.
-- **Bench.** Every reset of every run keeps the interface's four `reg_clk` cycles and is checked, but the width check was seen to fail only on two of the lengthened resets, and the check of the first quad after a release never. The capture check in the run `core_reset` may read Interface Specification section 8.4 ("to be ignored") more strictly than it needs to.
+- **Bench.** Every reset of every run keeps the interface's four `reg_clk` cycles and is checked, but the width check was seen to fail only on two of the lengthened resets (r33 lists what each new check was seen to fail on). The capture check in the run `core_reset` may read Interface Specification section 8.4 ("to be ignored") more strictly than it needs to.
 
 ## Build and test
 
