@@ -80,6 +80,31 @@ module tl1 (
     .reset_async_n (reg_rst_async_n)
   );
 
+  // Core reset copies in reg_clk and tck
+  // rst_n asserts each copy at once, ahead of any acknowledge or done level
+  // already in its domain's synchronizer, so that no register access and no
+  // BIST status from before the reset is taken once the core resets.
+  logic core_rst_reg;
+  logic core_rst_reg_async_n;
+  logic core_rst_tck;
+  logic core_rst_tck_async_n;
+
+  tl1_reset_sync u_core_reset_reg (
+    .clk           (reg_clk),
+    .reset_n       (rst_n),
+    .scan_mode     (scan_mode),
+    .reset         (core_rst_reg),
+    .reset_async_n (core_rst_reg_async_n)
+  );
+
+  tl1_reset_sync u_core_reset_tck (
+    .clk           (tck),
+    .reset_n       (rst_n),
+    .scan_mode     (scan_mode),
+    .reset         (core_rst_tck),
+    .reset_async_n (core_rst_tck_async_n)
+  );
+
   // ---------------------------------------------------------------------------
   // Front: lookup, allocation, miss and fill
   // ---------------------------------------------------------------------------
@@ -448,7 +473,8 @@ module tl1 (
     .reg_clk         (reg_clk),
     .reg_rst         (reg_rst),
     .reg_rst_async_n (reg_rst_async_n),
-    .core_rst        (core_rst),
+    .core_rst        (core_rst_reg),
+    .scan_mode       (scan_mode),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -492,6 +518,7 @@ module tl1 (
   tl1_tap u_tap (
     .tck         (tck),
     .trst_n      (trst_n),
+    .core_rst    (core_rst_tck),
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),

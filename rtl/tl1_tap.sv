@@ -5,6 +5,7 @@
 module tl1_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        core_rst,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -133,8 +134,10 @@ module tl1_tap (
   );
 
   // Fail flags are stable once done is seen. Done also reads 0 while start is
-  // low, because the controller then clears the flags before done_sync falls.
-  assign done_status = done_sync && mbist_start;
+  // low or the core reset is in effect, because the controller then clears the
+  // flags before done_sync falls. core_rst is the tck copy of the core reset,
+  // asserted as rst_n falls, so it blocks done ahead of that clear.
+  assign done_status = done_sync && mbist_start && !core_rst;
 
   // ---------------------------------------------------------------------------
   // Data registers
