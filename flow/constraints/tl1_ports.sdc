@@ -132,8 +132,8 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [
 # reg_clk to clk: synchronized and held paths have no hold relation.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# clk to reg_clk: the acknowledge and core reset levels enter synchronizers,
-# and the read data is held while the synchronized acknowledge rises.
+# clk to reg_clk: the acknowledge level enters a synchronizer, and the read
+# data is held while the synchronized acknowledge rises.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # clk to reg_clk: synchronized and held paths have no hold relation.
