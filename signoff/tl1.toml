@@ -120,12 +120,14 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 # ------------------------------------------------------------------------------
 
 # rst_n and reg_rst_n clear their two-stage synchronizers asynchronously, and
-# the rest of each domain takes the synchronized reset.
+# the rest of each domain takes the synchronized reset. rst_n has a copy in
+# clk, one in reg_clk for the register bridge and one in tck for the status
+# capture, each asserted at once and released on its own clock.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func", "mbist"]
-reason = "outside resets, asserted asynchronously and released through tl1_reset_sync"
+reason = "outside resets, asserted asynchronously and released through tl1_reset_sync in each domain that they reach"
 
 # In scan mode the synchronizers are bypassed, and the reset pins drive the
 # internal resets directly. The tester holds them inactive while the chains
@@ -147,8 +149,7 @@ scheme = "qualified"
 from   = ["u_reg_bridge.request_write$*", "u_reg_bridge.request_addr*", "u_reg_bridge.request_wdata*"]
 reason = "write flag, address and data are loaded before the request level rises and held until the acknowledge falls"
 
-# clk to reg_clk: the acknowledge level, the read data it qualifies, and the
-# core reset that holds reg_ack low.
+# clk to reg_clk: the acknowledge level and the read data it qualifies.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_file.acknowledge$*"]
@@ -158,12 +159,6 @@ reason = "four-phase acknowledge level back to the register port"
 scheme = "qualified"
 from   = ["u_reg_file.response_data*"]
 reason = "read data is loaded before the acknowledge rises and held while it is high"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset.stage2$*"]
-modes  = ["func", "mbist"]
-reason = "the core reset level holds reg_ack low within three reg_clk edges"
 
 # tck to clk: the BIST start level.
 [[crossing]]
@@ -183,7 +178,7 @@ reason   = "BIST done level, the only status bit that is synchronized"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.fail*"]
-reason = "fail flags settle two cycles before done rises and are captured only while the synchronized done is high"
+reason = "fail flags settle two cycles before done rises and are captured only while the synchronized done is high and the tck copy of the core reset is not; that copy is asserted as rst_n falls, ahead of the clk edge at which the reset clears the flags"
 
 # ------------------------------------------------------------------------------
 # Own goals
