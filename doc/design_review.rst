@@ -205,8 +205,8 @@ coverage, and minor ones cost margin or need a rule written down.
        asynchronously into neighbours that keep running, inside their setup
        window
      - Serious
-     - ``reg_ack`` from a ``reg_clk`` flop, with the core reset synchronized
-       into ``reg_clk``. The address block, filter block and L2 return stub
+     - ``reg_ack`` from a ``reg_clk`` flop, with the core reset brought into
+       ``reg_clk`` by a reset synchronizer of its own. The address block, filter block and L2 return stub
        share ``rst_n``, as the Adamant-TL1 Integration Notes, section 3,
        require
      - Bench runs test=regport and test=core_reset

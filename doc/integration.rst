@@ -228,8 +228,9 @@ alone. ``trst_n`` resets the TAP directly, has no minimum width and may be
 pulsed with ``tck`` stopped.
 
 ``rst_n`` and ``reg_rst_n`` may be asserted and released at any time. Each
-clears its two-stage reset synchronizer at once, and the synchronizer releases
-its domain two edges of the domain's clock after the pin rises. In
+clears its two-stage reset synchronizers at once, and each synchronizer
+releases its domain two edges of the domain's clock after the pin rises.
+``rst_n`` has one in ``clk``, one in ``reg_clk`` and one in ``tck``. In
 ``scan_mode`` the synchronizers are bypassed and the internal resets follow
 the pins directly.
 
@@ -253,9 +254,10 @@ Adamant-TL1 Specification, section 2.3.
        the tag array is emptied, the wait store and the miss, request,
        fill-order and output queues are emptied, the reorder buffer is freed
        with both pointers at slot 0, ``POLICY`` and every counter read 0, and
-       the MBIST controller goes idle with done and the fail flags clear. The
-       core reset also reaches ``reg_clk`` through a synchronizer and clears
-       the ``reg_ack`` flop
+       the MBIST controller goes idle with done and the fail flags clear.
+       ``rst_n`` also reaches ``reg_clk`` and ``tck`` through reset
+       synchronizers of their own, which take ``reg_ack`` low and make a
+       status capture read done as 0
      - The contents of the twelve macros and data-only registers (the texels
        in the crossbar register and the output queue). The ``reg_clk`` side
        of the register port and the TAP
@@ -287,10 +289,10 @@ those of the domain's clock.
      - After the release
    * - ``rst_n``
      - ``req_ready``, ``fill_ready``, ``tex_valid`` and ``miss_valid`` fall in
-       the cycle the reset arrives. ``reg_ack`` falls at the third
-       ``reg_clk`` edge after ``rst_n`` falls (the fourth when ``rst_n`` falls
-       just ahead of an edge) and stays low. A register access that overlaps
-       the reset is performed after it ends
+       the cycle the reset arrives. ``reg_ack`` falls at the first
+       ``reg_clk`` edge after ``rst_n`` falls and stays low. A register access
+       not acknowledged when ``rst_n`` falls is performed after the reset
+       ends
      - The core leaves reset at the second ``clk`` edge after ``rst_n``
        rises. ``req_ready`` rises at the third or fourth edge, and a quad
        offered from the first cycle is taken then. ``tex_valid`` and

@@ -452,7 +452,9 @@ outcomes were model-checked, as the Adamant-TL1 protocol models describe.
      - The order is free. Victims chosen up to two cycles after the write may
        follow the old policy
    * - A register access and a core reset
-     - The access is performed after the reset ends (section 8.1)
+     - An access not acknowledged when ``rst_n`` falls is performed after the
+       reset ends and then acknowledged. One acknowledged before is complete
+       (section 8.1)
    * - A register access and a register-port reset
      - The order is free. The access is performed once or not at all
        (section 8.2)
@@ -609,14 +611,16 @@ before the reset. While the stub is in reset it holds ``miss_ready`` and
 ``fill_valid`` low. The stub and the block may leave reset in different
 cycles, in either order.
 
-A core reset takes ``reg_ack`` low from a ``reg_clk`` flop at the third
-``reg_clk`` edge after ``rst_n`` falls, or the fourth when ``rst_n`` falls just
-ahead of an edge. If the reset arrives while ``reg_ack`` is high, ``reg_ack``
+A core reset takes ``reg_ack`` low at the first ``reg_clk`` edge after
+``rst_n`` falls. If the reset arrives while ``reg_ack`` is high, ``reg_ack``
 has been high for at least one cycle when it falls, the access is complete, and
 the master lowers ``reg_req`` as usual. ``reg_ack`` stays low while the core
-reset is in effect. An access that overlaps a core reset is performed after the
-reset ends and then acknowledged, so a write made during the reset holds after
-it and a read returns a value counted after it. The TAP is not affected.
+reset is in effect, and no access is acknowledged from the fall of ``rst_n``
+until the reset has ended. An access that is not acknowledged when ``rst_n``
+falls is performed after the reset ends and then acknowledged, so a write made
+during the reset holds after it and a read returns a value counted after it.
+The TAP's state and registers are not affected, and a status capture reads
+done as 0 from the fall of ``rst_n`` (section 9.3).
 
 The core leaves reset at the second edge after ``rst_n`` rises. ``req_ready``
 rises at the third or fourth edge after ``rst_n`` rises, and a quad offered
@@ -624,8 +628,9 @@ from the first cycle after the release is taken at the first edge at which
 ``req_ready`` is high. That quad misses on every named line and is requested
 in the normal way. ``tex_valid`` and ``miss_valid`` stay low, and
 ``fill_ready`` stays low until the first miss transfer. A register access made
-in the first cycle after the release is acknowledged once the synchronized
-core reset has cleared, and is performed once.
+in the first cycle after the release is acknowledged once the core reset has
+been released in the ``reg_clk`` domain, at the second ``reg_clk`` edge after
+``rst_n`` rises, and is performed once.
 
 8.2 Register-port reset alone
 -----------------------------
@@ -751,16 +756,19 @@ A run needs ``mbist_mode`` high. It is started through the TAP as follows.
 3. Load MBIST_STATUS and read its data register until done is 1. Done reaches
    the ``tck`` domain through a synchronizer two or three ``tck`` edges after
    it rises.
-   The fail flags are then valid and stay so while start is 1.
+   The fail flags are then valid and stay so while start is 1 and ``rst_n``
+   is high.
 4. Shift 0 into MBIST_CTRL to return the controller to idle, which clears done
    and the fail flags. A new run starts with start set to 1 again.
 
 With clean memories every fail flag reads 0. A stuck cell in any macro sets
 that macro's flag, and so does a write-mask bit of a reorder macro stuck in
 either state. A flag never sets without a fault. With ``mbist_mode`` low the
-start level has no effect and done stays 0. A core reset during a run clears
-the controller, done and the fail flags, and the run starts again from its
-beginning once the reset ends if start is still 1.
+start level has no effect and done stays 0. A core reset clears the
+controller, done and the fail flags, and a run starts again from its beginning
+once the reset ends if start is still 1. From the fall of ``rst_n`` a status
+capture reads done as 0 until a run raises done again, so no capture shows
+done without the fail flags of the run that raised it.
 
 10 Performance
 ==============

@@ -168,9 +168,10 @@ register, because ASAP7 has no scan flop with an asynchronous reset. The
 asynchronously asserted ``core_rst_async_n`` gates the handshake outputs
 ``req_ready``, ``fill_ready``, ``tex_valid`` and ``miss_valid``, so they fall in
 the cycle the reset arrives. ``reg_ack`` comes from a ``reg_clk`` flop gated by
-the ``reg_clk`` domain's asynchronously asserted reset. The core reset is
-synchronized into ``reg_clk``, where it clears that flop. In ``scan_mode`` the
-internal resets are taken from the pins directly.
+the ``reg_clk`` domain's asynchronously asserted reset. ``rst_n`` also has a
+reset synchronizer of the same kind in ``reg_clk`` and one in ``tck``, so that
+the register bridge and the TAP see a core reset as soon as ``rst_n`` falls. In
+``scan_mode`` the internal resets are taken from the pins directly.
 
 ``trst_n`` resets the TAP state machine and the TAP's instruction, start and
 ``tdo`` flops directly, on assertion and on release, as IEEE 1149.1 requires.
@@ -208,14 +209,17 @@ that is stable before its qualifying level changes.
        that raises the level and captured into ``reg_clk`` flops after the
        synchronized level is seen
    * - Core reset
-     - ``clk`` to ``reg_clk``
-     - Level synchronized, holds ``reg_ack`` low
+     - ``rst_n`` to ``reg_clk`` and ``tck``
+     - Reset synchronizer in each domain, asserted at once and released at the
+       second edge. In ``reg_clk`` it keeps an acknowledge from being taken and
+       takes ``reg_ack`` low, in ``tck`` it reads done as 0
    * - MBIST start
      - ``tck`` to ``clk``
      - Level synchronized
    * - MBIST done
      - ``clk`` to ``tck``
      - Level synchronized, the twelve fail flags held data qualified by done
+       and by the ``tck`` copy of the core reset
 
 3 Pipeline
 ==========
@@ -701,8 +705,12 @@ domain. A request crosses as a level, the register is read or written once, and
 the acknowledge crosses back as a level (section 2.4). A level handshake
 recovers from a reset of either domain alone, where a toggle scheme would lose
 step. It relies on ``clk`` running during a reset of the ``reg_clk`` domain.
-An acknowledge seen while the synchronized core reset is in effect is not
-taken, so the request stays up and the access is performed after the reset.
+An acknowledge seen while the ``reg_clk`` copy of the core reset is in effect
+is not taken, so the request stays up and the access is performed after the
+reset. That copy is asserted as ``rst_n`` falls, so an acknowledge already in
+the synchronizer is not taken either. One flop takes the acknowledge, and the
+rest of the bridge follows it, so an ``rst_n`` edge close to a ``reg_clk``
+edge cannot split the decision.
 
 The counters sit by the register port on the west edge, far from the units
 that raise their events, so each event passes through one more register on its
