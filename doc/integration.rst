@@ -750,7 +750,8 @@ registers.
    * - MBIST_CTRL
      - 1000
      - 1
-     - Start level. Capture-DR loads its present value, and Update-DR sets it
+     - Start level. Capture-DR loads its present value, and Update-DR sets
+       it. Test-Logic-Reset, entered through ``trst_n`` or ``tms``, clears it
    * - MBIST_STATUS
      - 1001
      - 13

@@ -696,7 +696,8 @@ Shift-DR. The table gives the instructions.
      - 1000
      - 1
      - Bit 0 is the start level. Capture-DR loads its present value, and
-       Update-DR sets it
+       Update-DR sets it. Test-Logic-Reset, entered through ``trst_n`` or
+       ``tms``, clears it
    * - MBIST_STATUS
      - 1001
      - 13
