@@ -302,7 +302,10 @@ those of the domain's clock.
        its request level had reached the core, and not at all otherwise
      - The port leaves reset at the second ``reg_clk`` edge after
        ``reg_rst_n`` rises. A request raised in the first cycle after the
-       release is sampled at the first edge out of reset and served normally
+       release is sampled at the third ``reg_clk`` edge after ``reg_rst_n``
+       rises (the fourth when ``reg_rst_n`` rises just ahead of an edge),
+       which counts as edge 1 of the register handshake in the Adamant-TL1
+       Interface Specification, section 7, and is served normally
    * - ``trst_n``
      - ``tdo`` is 0
      - The first rising edge of ``tck`` samples ``tms``, so an IDCODE read

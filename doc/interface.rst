@@ -641,8 +641,10 @@ so its order against the reset is free and the master repeats it if it must
 take effect.
 
 The port leaves reset at the second ``reg_clk`` edge after ``reg_rst_n`` rises.
-A request raised in the first cycle after the release is sampled at the first
-edge out of reset, which counts as edge 1 of section 7, and is served normally.
+A request raised in the first cycle after the release is sampled at the third
+``reg_clk`` edge after ``reg_rst_n`` rises (the fourth when ``reg_rst_n`` rises
+just ahead of an edge), which counts as edge 1 of section 7, and is served
+normally.
 
 8.3 TAP reset alone
 -------------------
