@@ -562,8 +562,8 @@ samples ``reg_req`` high, which is edge 1.
        ``reg_wdata`` captured
    * - 2
      - Request level raised to the ``clk`` domain, where the register is read
-       or written within about five ``clk`` cycles and the acknowledge level
-       raised
+       or written at the third ``clk`` edge after this edge (the fourth when a
+       ``clk`` edge falls just after it) and the acknowledge level raised
    * - 3, 4
      - Acknowledge level synchronized into ``reg_clk``
    * - 5
