@@ -647,9 +647,10 @@ the floorplan.
 ---------
 
 The mode is set by three static pins, which the chip's test controller holds
-for a whole test session and changes only while ``rst_n`` is low. Functional
-use after a test session starts with a core reset. The table gives the
-settings, which the constraints of each sign-off mode fix by case analysis.
+for a whole test session and changes only while ``rst_n`` is low. A test
+session ends with ``rst_n`` and ``reg_rst_n`` both asserted before functional
+use. The table gives the settings, which the constraints of each sign-off mode
+fix by case analysis.
 
 .. list-table::
    :header-rows: 1
@@ -875,8 +876,8 @@ run.
 The chip's test controller has the duties below.
 
 * It holds ``scan_mode`` and ``mbist_mode`` static for a whole test session,
-  changes them only while ``rst_n`` is low, and ends the session with a core
-  reset.
+  changes them only while ``rst_n`` is low, and ends the session with
+  ``rst_n`` and ``reg_rst_n`` both asserted.
 * In scan shift it sets ``scan_mode`` and ``scan_en`` high, holds ``rst_n``
   and ``reg_rst_n`` high, and drives ``clk`` and ``reg_clk`` at 100 MHz. The
   block has no test clock multiplexer of its own. It drives ``tck`` for

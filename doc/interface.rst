@@ -660,8 +660,9 @@ samples ``tms``, so an IDCODE read may begin in the first ``tck`` cycle.
 ----------------
 
 ``scan_mode`` and ``mbist_mode`` change only while ``rst_n`` is low, and a
-test session ends with a core reset before functional use. In ``mbist_mode``
-the macros belong to the MBIST controller, and the functional ports are idle.
+test session ends with ``rst_n`` and ``reg_rst_n`` both asserted before
+functional use. In ``mbist_mode`` the macros belong to the MBIST controller,
+and the functional ports are idle.
 ``tex_valid`` is gated by ``mbist_mode`` directly. ``req_ready`` and
 ``fill_ready`` are held low through their flops, so their hold starts at the
 first edge after ``mbist_mode`` rises, and no miss request is loaded. Because
