@@ -508,8 +508,9 @@ table gives the map. Counters wrap at 2^32, and a write sets the value, so that
      - ``STALL_BANK``
      - RW
      - 0
-     - Cycles in which a second or later pass of a quad is issued, plus cycles
-       in which a pass is held for a fill write
+     - Cycles in which a second or later pass of a quad is issued to the
+       banks, the cycle before its bank read, plus cycles in which a pass is
+       held for a fill write
    * - 0x06
      - ``STALL_OUTPUT``
      - RW
