@@ -360,6 +360,9 @@ An invalid line is never pinned.
   remains and its second new line the next, line 0 before line 1.
 * A group that gives a victim moves its pointer to the slot four above the
   victim, modulo 64. A group whose candidate is passed over keeps its pointer.
+* A group's pointer also moves to the slot four above each victim that it
+  gives under the pseudo-random policy, and after a switch to round robin the
+  group order of the first quad that allocates is free.
 
 Until 64 distinct lines have been allocated since the core reset, every
 candidate is an invalid line, none is passed over, and new lines take slots 0,
