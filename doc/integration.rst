@@ -297,14 +297,17 @@ those of the domain's clock.
        rises. ``req_ready`` rises at the third or fourth edge, and a quad
        offered from the first cycle is taken then. ``tex_valid`` and
        ``miss_valid`` stay low until there is traffic, and ``fill_ready``
-       until the first miss transfer. ``tex_tag`` reads 0 and ``tex_data`` is
-       undefined until the first quad
+       until the first miss transfer. ``tex_tag`` reads 0, and ``tex_data`` is
+       undefined, until the first quad is taken
    * - ``reg_rst_n``
      - ``reg_ack`` falls at once. An access in progress is performed once if
        its request level had reached the core, and not at all otherwise
      - The port leaves reset at the second ``reg_clk`` edge after
        ``reg_rst_n`` rises. A request raised in the first cycle after the
-       release is sampled at the first edge out of reset and served normally
+       release is sampled at the third ``reg_clk`` edge after ``reg_rst_n``
+       rises (the fourth when ``reg_rst_n`` rises just ahead of an edge),
+       which counts as edge 1 of the register handshake in the Adamant-TL1
+       Interface Specification, section 7, and is served normally
    * - ``trst_n``
      - ``tdo`` is 0
      - The first rising edge of ``tck`` samples ``tms``, so an IDCODE read
@@ -646,9 +649,10 @@ the floorplan.
 ---------
 
 The mode is set by three static pins, which the chip's test controller holds
-for a whole test session and changes only while ``rst_n`` is low. Functional
-use after a test session starts with a core reset. The table gives the
-settings, which the constraints of each sign-off mode fix by case analysis.
+for a whole test session and changes only while ``rst_n`` is low. A test
+session ends with ``rst_n`` and ``reg_rst_n`` both asserted before functional
+use. The table gives the settings, which the constraints of each sign-off mode
+fix by case analysis.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +756,8 @@ registers.
    * - MBIST_CTRL
      - 1000
      - 1
-     - Start level. Capture-DR loads its present value, and Update-DR sets it
+     - Start level. Capture-DR loads its present value, and Update-DR sets
+       it. Test-Logic-Reset, entered through ``trst_n`` or ``tms``, clears it
    * - MBIST_STATUS
      - 1001
      - 13
@@ -873,8 +878,8 @@ run.
 The chip's test controller has the duties below.
 
 * It holds ``scan_mode`` and ``mbist_mode`` static for a whole test session,
-  changes them only while ``rst_n`` is low, and ends the session with a core
-  reset.
+  changes them only while ``rst_n`` is low, and ends the session with
+  ``rst_n`` and ``reg_rst_n`` both asserted.
 * In scan shift it sets ``scan_mode`` and ``scan_en`` high, holds ``rst_n``
   and ``reg_rst_n`` high, and drives ``clk`` and ``reg_clk`` at 100 MHz. The
   block has no test clock multiplexer of its own. It drives ``tck`` for

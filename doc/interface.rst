@@ -229,9 +229,9 @@ Quads leave in request order, each with the tag it was requested with. The
 output queue holds up to three quads, takes at most one quad at an edge and
 gives at most one, and ``tex_ready`` reaches only flops inside the block.
 ``tex_tag`` and ``tex_data`` carry meaning only while ``tex_valid`` is high.
-After a reset ``tex_tag`` reads 0 and ``tex_data`` is undefined until the
-first quad is offered, so a four-state simulation shows ``tex_data`` unknown
-there.
+After a reset ``tex_tag`` reads 0, and ``tex_data`` is undefined, until the
+first quad is taken. A four-state simulation therefore shows ``tex_data``
+unknown there.
 
 2.4 Miss request port
 ---------------------
@@ -360,6 +360,9 @@ An invalid line is never pinned.
   remains and its second new line the next, line 0 before line 1.
 * A group that gives a victim moves its pointer to the slot four above the
   victim, modulo 64. A group whose candidate is passed over keeps its pointer.
+* A group's pointer also moves to the slot four above each victim that it
+  gives under the pseudo-random policy, and after a switch to round robin the
+  group order of the first quad that allocates is free.
 
 Until 64 distinct lines have been allocated since the core reset, every
 candidate is an invalid line, none is passed over, and new lines take slots 0,
@@ -510,8 +513,9 @@ table gives the map. Counters wrap at 2^32, and a write sets the value, so that
      - ``STALL_BANK``
      - RW
      - 0
-     - Cycles in which a second or later pass of a quad is issued, plus cycles
-       in which a pass is held for a fill write
+     - Cycles in which a second or later pass of a quad is issued to the
+       banks, the cycle before its bank read, plus cycles in which a pass is
+       held for a fill write
    * - 0x06
      - ``STALL_OUTPUT``
      - RW
@@ -564,8 +568,8 @@ samples ``reg_req`` high, which is edge 1.
        ``reg_wdata`` captured
    * - 2
      - Request level raised to the ``clk`` domain, where the register is read
-       or written within about five ``clk`` cycles and the acknowledge level
-       raised
+       or written at the third ``clk`` edge after this edge (the fourth when a
+       ``clk`` edge falls just after it) and the acknowledge level raised
    * - 3, 4
      - Acknowledge level synchronized into ``reg_clk``
    * - 5
@@ -646,8 +650,10 @@ so its order against the reset is free and the master repeats it if it must
 take effect.
 
 The port leaves reset at the second ``reg_clk`` edge after ``reg_rst_n`` rises.
-A request raised in the first cycle after the release is sampled at the first
-edge out of reset, which counts as edge 1 of section 7, and is served normally.
+A request raised in the first cycle after the release is sampled at the third
+``reg_clk`` edge after ``reg_rst_n`` rises (the fourth when ``reg_rst_n`` rises
+just ahead of an edge), which counts as edge 1 of section 7, and is served
+normally.
 
 8.3 TAP reset alone
 -------------------
@@ -663,14 +669,16 @@ samples ``tms``, so an IDCODE read may begin in the first ``tck`` cycle.
 ----------------
 
 ``scan_mode`` and ``mbist_mode`` change only while ``rst_n`` is low, and a
-test session ends with a core reset before functional use. In ``mbist_mode``
-the macros belong to the MBIST controller, and the functional ports are idle.
+test session ends with ``rst_n`` and ``reg_rst_n`` both asserted before
+functional use. In ``mbist_mode`` the macros belong to the MBIST controller,
+and the functional ports are idle.
 ``tex_valid`` is gated by ``mbist_mode`` directly. ``req_ready`` and
 ``fill_ready`` are held low through their flops, so their hold starts at the
 first edge after ``mbist_mode`` rises, and no miss request is loaded. Because
 the mode rises during a core reset, all four are low from the reset on. The
 register port works in ``mbist_mode``. In ``scan_mode`` the functional ports
-carry scan data and are to be ignored by the neighbours.
+carry scan data and are to be ignored by the neighbours, and every functional
+and register input may take any value.
 
 9 Test access port
 ==================
@@ -701,7 +709,8 @@ Shift-DR. The table gives the instructions.
      - 1000
      - 1
      - Bit 0 is the start level. Capture-DR loads its present value, and
-       Update-DR sets it
+       Update-DR sets it. Test-Logic-Reset, entered through ``trst_n`` or
+       ``tms``, clears it
    * - MBIST_STATUS
      - 1001
      - 13
