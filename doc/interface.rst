@@ -677,8 +677,8 @@ and the functional ports are idle.
 first edge after ``mbist_mode`` rises, and no miss request is loaded. Because
 the mode rises during a core reset, all four are low from the reset on. The
 register port works in ``mbist_mode``. In ``scan_mode`` the functional ports
-carry scan data and are to be ignored by the neighbours, and every functional
-and register input may take any value.
+and the register port's outputs carry scan data and are to be ignored by the
+neighbours, and every functional and register input may take any value.
 
 9 Test access port
 ==================
