@@ -697,7 +697,7 @@ fix by case analysis.
 6.2 Scan chains
 ---------------
 
-The design uses full scan with sixteen chains of 26,385 flops in all, as the
+The design uses full scan with sixteen chains of 26,384 flops in all, as the
 Adamant-TL1 Specification, section 9.1, gives. The table gives the chains.
 
 .. list-table::
@@ -715,7 +715,7 @@ Adamant-TL1 Specification, section 9.1, gives. The table gives the chains.
        hold 1,875
    * - 14
      - ``reg_clk``
-     - 79
+     - 78
      - Register port handshake, its synchronizers and held data
    * - 15
      - ``tck``
@@ -723,8 +723,8 @@ Adamant-TL1 Specification, section 9.1, gives. The table gives the chains.
      - The TAP's 51 shift-register flops and the two flops of the done
        synchronizer
 
-No chain mixes clock domains. The 14 flops with an asynchronous reset stay out
-of the chains: the four flops of the two reset synchronizers, and the TAP's
+No chain mixes clock domains. The 18 flops with an asynchronous reset stay out
+of the chains: the eight flops of the four reset synchronizers, and the TAP's
 state register, instruction register, MBIST start flop and ``tdo`` flop. Each
 ``scan_out`` repeats its ``scan_in`` after as many shifts as the chain is long,
 so one load of every chain takes 1,876 shifts, 18.76 us at 100 MHz. Outside

@@ -723,9 +723,9 @@ the Adamant-TL1 Interface Specification, sections 6 and 7.
 9.1 Scan
 --------
 
-The design uses full scan with sixteen chains. After the floorplan, 26,385
-flops are swapped for their scan twins. The 14 flops with an asynchronous reset
-stay out of the chains: the four flops of the two reset synchronizers, and the
+The design uses full scan with sixteen chains. After the floorplan, 26,384
+flops are swapped for their scan twins. The 18 flops with an asynchronous reset
+stay out of the chains: the eight flops of the four reset synchronizers, and the
 TAP's state register, instruction register, MBIST start flop and ``tdo`` flop.
 The chains are stitched by clock domain and location after the first global
 placement, and no chain mixes clock domains. The table gives the chains.
@@ -744,7 +744,7 @@ placement, and no chain mixes clock domains. The table gives the chains.
      - Core flops
    * - 14
      - ``reg_clk``
-     - 79
+     - 78
      - Register port handshake, its synchronizers and held data
    * - 15
      - ``tck``
