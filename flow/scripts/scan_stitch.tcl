@@ -264,7 +264,9 @@ foreach {clock count} $chain_plan {
 # -----------------------------------------------------------------------------
 
 # ASAP7's scan flops have only QN, so every stage inverts. A chain of odd
-# length ends in an inverter, and scan_out then repeats scan_in.
+# length ends in an inverter and one of even length in a buffer, so that
+# scan_out repeats scan_in and the port's wire stays off the last flop's
+# functional net.
 foreach entry $chains {
   lassign $entry chain clock members
   set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -278,25 +280,29 @@ foreach entry $chains {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
+  regexp {_(ASAP7_75t_[A-Z]+)$} [[$last getMaster] getName] -> flavour
   if { [llength $members] % 2 == 1 } {
-    regexp {_(ASAP7_75t_[A-Z]+)$} [[$last getMaster] getName] -> flavour
-    set invert [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_$flavour] "scan_out_invert_$chain"]
-    $invert setLocation {*}[$last getLocation]
-    $invert setPlacementStatus PLACED
-    [$invert findITerm A] connect $tail
-
-    # Verilog keeps instances and nets in one name space, so the output net
-    # takes a name of its own.
-    set tail [odb::dbNet_create $block "scan_out_inverted_$chain"]
-    [$invert findITerm Y] connect $tail
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_$flavour] "scan_out_invert_$chain"]
+    set driven "scan_out_inverted_$chain"
+  } else {
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_$flavour] "scan_out_buffer_$chain"]
+    set driven "scan_out_buffered_$chain"
   }
+  $driver setLocation {*}[$last getLocation]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $tail
+
+  # Verilog keeps instances and nets in one name space, so the output net
+  # takes a name of its own.
+  set tail [odb::dbNet_create $block $driven]
+  [$driver findITerm Y] connect $tail
   $port connect $tail
   if { $old != "NULL" } {
     drop_dangling $old
   }
 }
 
-# Supply pins of the chain-end inverters, by the grid's connection rules
+# Supply pins of the chain-end drivers, by the grid's connection rules
 global_connect
 
 # -----------------------------------------------------------------------------
