@@ -48,6 +48,12 @@
   always @(posedge reg_rst_n)
     check_reset_width("reg_rst_n", $realtime - reg_reset_fell, clk_edges_in_reg_reset, reg_edges_in_reg_reset);
 
+  // No register access completes inside a core reset
+  always @(posedge reg_ack)
+    if (reset_acted && reg_ack === 1'b1 && rst_n === 1'b0)
+      report_error($sformatf("reg_ack rose %0.3f ns after rst_n fell, with rst_n still low",
+                             $realtime - core_reset_fell));
+
   task automatic idle_inputs();
     req_valid  = 1'b0;
     req_line0  = '0;
@@ -1225,6 +1231,82 @@
     check_counters("after the request store rounds");
   endtask
 
+  // rst_n falls from before edge 2 of an access to after edge 5, counted from
+  // the edge that samples reg_req high. The step is not a whole number of clk
+  // periods, so the fall also moves across the clk cycle.
+  localparam real CUT_FIRST_NS = 12.0;
+  localparam real CUT_STEP_NS  = 1.3;
+  localparam int  CUT_POINTS   = 31;
+
+  bit          cut_done;
+  bit          cut_acknowledged;
+  logic [31:0] cut_data;
+
+  // rst_n falls `delay` ns after reg_req rises and is held for five reg_clk
+  // cycles. cut_acknowledged tells whether reg_ack was high as it fell.
+  task automatic access_cut_by_reset(input bit write, input logic [5:0] address, input logic [31:0] data,
+                                     input real delay);
+    cut_done = 1'b0;
+    fork
+      begin
+        reg_access(write, address, data, cut_data);
+        cut_done = 1'b1;
+      end
+    join_none
+    @(posedge reg_req);
+    #(delay);
+    rst_n            = 1'b0;
+    source_end       = source_next;
+    cut_acknowledged = reg_ack === 1'b1;
+    #(5 * 2 * REG_HALF_NS);
+    rst_n = 1'b1;
+    reg_accesses_since_reset = 0;
+    wait (cut_done);
+  endtask
+
+  function automatic string cut_moment(input real delay);
+    if (cut_acknowledged)
+      return $sformatf("rst_n %0.1f ns after reg_req rose, with reg_ack high", delay);
+    return $sformatf("rst_n %0.1f ns after reg_req rose, with reg_ack low", delay);
+  endfunction
+
+  // An access already acknowledged is complete, and the reset then clears
+  // what it wrote. Any other is performed after the reset.
+  task automatic access_reset_sweep();
+    real         delay;
+    logic [31:0] count;
+    logic [31:0] wanted;
+    string       at;
+    int          complete_at_fall;
+    int          failed_points;
+    int          errors_before;
+    complete_at_fall = 0;
+    failed_points    = 0;
+    for (int point = 0; point < CUT_POINTS; point++) begin
+      delay         = CUT_FIRST_NS + CUT_STEP_NS * point;
+      errors_before = errors;
+
+      // Write of POLICY = 1
+      access_cut_by_reset(1'b1, REG_POLICY, 32'h1, delay);
+      at = cut_moment(delay);
+      reg_expect(REG_POLICY, cut_acknowledged ? 32'h0 : 32'h1, {"POLICY after a write of 1 cut by ", at});
+
+      // Read of LINE_MISSES holding a count
+      count = 32'(8 + point);
+      reg_write_word(REG_LINE_MISSES, count);
+      access_cut_by_reset(1'b0, REG_LINE_MISSES, 32'h0, delay);
+      at = cut_moment(delay);
+      wanted = cut_acknowledged ? count : 32'h0;
+      if (cut_data !== wanted)
+        report_error($sformatf("read of LINE_MISSES holding %0d cut by %s: returned %0d, expected %0d",
+                               count, at, cut_data, wanted));
+      complete_at_fall += int'(cut_acknowledged);
+      failed_points    += int'(errors > errors_before);
+    end
+    $display("accesses cut by rst_n: %0d of %0d reads with reg_ack high as rst_n fell, %0d of %0d points failing",
+             complete_at_fall, CUT_POINTS, failed_points, CUT_POINTS);
+  endtask
+
   task automatic test_core_reset();
     bit reached;
     load_case("core_reset");
@@ -1279,6 +1361,9 @@
     scan_capture_resets();
     many_pass_reset();
     request_store_rounds();
+
+    // Register accesses cut by a core reset
+    access_reset_sweep();
   endtask
 
   // ---------------------------------------------------------------------------
