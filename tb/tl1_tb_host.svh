@@ -71,6 +71,69 @@
     reg_wdata = random_word(5);
   endtask
 
+  // A prompt master samples reg_ack on the falling edge of reg_clk and answers
+  // at once. It lowers reg_req 5 ns after the edge that raised reg_ack and
+  // raises the next request 5 ns after the edge that lowered it, so each call
+  // starts and ends at a falling edge with reg_ack low.
+  task automatic reg_access_prompt(input bit write, input logic [5:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+    int    edges;
+    string kind;
+    kind      = "read";
+    if (write)
+      kind = "write";
+    read_data = 'x;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+
+    // Acknowledge, counting rising edges from the one that samples reg_req
+    edges = 0;
+    do begin
+      @(negedge reg_clk);
+      edges++;
+      if (edges > REG_TIMEOUT) begin
+        report_error($sformatf("prompt register %s of %h: no reg_ack after %0d reg_clk cycles",
+                               kind, address, REG_TIMEOUT));
+        reg_req = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    if (edges != 5)
+      report_error($sformatf("prompt register %s of %h: reg_ack rose at edge %0d after reg_req rose, expected 5",
+                             kind, address, edges));
+    read_data = reg_rdata;
+    reg_req   = 1'b0;
+    reg_write = 1'(random_word(5));
+    reg_addr  = 6'(random_word(5));
+    reg_wdata = random_word(5);
+
+    // Return to zero at the edge that samples reg_req low
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b0) begin
+      report_error($sformatf("prompt register access to %h: reg_ack is %b at the edge after reg_req fell",
+                             address, reg_ack));
+      edges = 0;
+      while (reg_ack !== 1'b0 && edges < REG_TIMEOUT) begin
+        @(negedge reg_clk);
+        edges++;
+      end
+    end
+  endtask
+
+  task automatic reg_prompt_write(input logic [5:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access_prompt(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_prompt_expect(input logic [5:0] address, input logic [31:0] wanted, input string what);
+    logic [31:0] seen;
+    reg_access_prompt(1'b0, address, 32'h0, seen);
+    if (seen !== wanted)
+      report_error($sformatf("%s: register %h expected %h seen %h", what, address, wanted, seen));
+  endtask
+
   task automatic reg_write_word(input logic [5:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     reg_access(1'b1, address, data, ignored);

@@ -1384,6 +1384,24 @@
       reg_read_word(REG_POLICY, ignored);
   endtask
 
+  // Writes, then reads of what they left, back to back from a prompt master
+  task automatic prompt_writes_and_reads();
+    @(negedge reg_clk);
+    for (int address = 1; address <= 6; address++)
+      reg_prompt_write(6'(address), 32'h3C5A_0000 + 32'h1111 * 32'(address));
+    reg_prompt_write(REG_POLICY, 32'h1);
+    for (int address = 1; address <= 6; address++)
+      reg_prompt_expect(6'(address), 32'h3C5A_0000 + 32'h1111 * 32'(address), "counter written by a prompt master");
+    reg_prompt_expect(REG_POLICY, 32'h1, "POLICY written by a prompt master");
+    for (int address = 1; address <= 6; address++) begin
+      reg_prompt_write(6'(address), ~(32'h0F0F_0000 + 32'(address)));
+      reg_prompt_expect(6'(address), ~(32'h0F0F_0000 + 32'(address)), "counter read right after a prompt write");
+    end
+    reg_prompt_write(REG_POLICY, 32'hFFFF_FFFE);
+    reg_prompt_expect(REG_POLICY, 32'h0, "POLICY read right after a prompt write");
+    reg_prompt_expect(REG_CONFIG, {8'h00, 8'h80, 8'd64, 8'(tl1_pkg::MISS_DEPTH)}, "CONFIG read by a prompt master");
+  endtask
+
   task automatic test_regport();
     logic [31:0] config_word;
     logic [31:0] seen;
@@ -1391,6 +1409,12 @@
     load_case("regport");
     power_up(1'b0);
     reg_accesses_since_reset = 0;
+
+    // Reset values read by a prompt master, from the first access on
+    @(negedge reg_clk);
+    reg_prompt_expect(REG_POLICY, 32'h0, "POLICY after reset, read by a prompt master");
+    for (int address = 1; address <= 6; address++)
+      reg_prompt_expect(6'(address), 32'h0, "counter after reset, read by a prompt master");
 
     // Reset values
     reg_expect(REG_POLICY, 32'h0, "POLICY after reset");
@@ -1422,6 +1446,7 @@
     end
     for (int address = 1; address <= 6; address++)
       reg_expect(6'(address), 32'hA5C3_5A3C ^ 32'(address), "counter after writes to unused addresses");
+    prompt_writes_and_reads();
 
     // Core reset alone after an odd count of accesses
     reg_write_word(REG_POLICY, 32'h1);
