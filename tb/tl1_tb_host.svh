@@ -181,7 +181,7 @@
   end
 
   always @(negedge reg_clk) begin
-    if (reset_acted) begin
+    if (reset_acted && !scan_shift) begin
       if ((reg_edges_in_core_reset >= 3 || reg_edges_in_reg_reset >= 3) && reg_ack !== 1'b0)
         report_error($sformatf("reg_ack is %b while a reset is in effect", reg_ack));
       if (reg_rst_n && rst_n && reg_edges_since_reset > 3) begin

@@ -354,6 +354,9 @@
   bit      reset_acted;
   longint  last_progress;
 
+  // Scan shift: every functional and register input at random, ports ignored
+  bit      scan_shift;
+
   always @(negedge rst_n)
     reset_event = 1'b1;
 
@@ -411,6 +414,7 @@
     ports_started = 1'b0;
     reset_acted   = 1'b0;
     last_progress = 0;
+    scan_shift    = 1'b0;
     for (int i = 0; i < MAX_QUADS; i++) begin
       accept_edge[i] = -1;
       retire_edge[i] = -1;
@@ -565,6 +569,28 @@
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Scan shift inputs, as scanned neighbours drive them
+  // ---------------------------------------------------------------------------
+
+  function automatic void shift_inputs();
+    reset_models();
+    req_valid  = 1'(random_word(5));
+    req_line0  = 24'(random_word(5));
+    req_line1  = 24'(random_word(5));
+    req_select = 112'({random_word(5), random_word(5), random_word(5), random_word(5)});
+    req_tag    = 16'(random_word(5));
+    tex_ready  = 1'(random_word(5));
+    miss_ready = 1'(random_word(5));
+    fill_valid = 1'(random_word(5));
+    fill_data  = {8{random_word(5)}};
+    scan_in    = 16'(random_word(5));
+    reg_req    = 1'(random_word(5));
+    reg_write  = 1'(random_word(5));
+    reg_addr   = 6'(random_word(5));
+    reg_wdata  = random_word(5);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Drive: effects of the last edge, then new inputs, half a cycle after it
   // ---------------------------------------------------------------------------
 
@@ -598,6 +624,11 @@
     texel_fires   = 1'b0;
     miss_fires    = 1'b0;
     fill_fires    = 1'b0;
+
+    if (scan_shift) begin
+      shift_inputs();
+      return;
+    end
 
     // Traffic phases
     if (phase_shuffle && cycle % 256 == 0) begin
@@ -683,6 +714,17 @@
   task automatic sample_step();
     bit in_reset;
     bit checked;
+    if (scan_shift) begin
+      request_fires = 1'b0;
+      texel_fires   = 1'b0;
+      miss_fires    = 1'b0;
+      fill_fires    = 1'b0;
+      held_texel    = 1'b0;
+      held_miss     = 1'b0;
+      last_progress = cycle;
+      return;
+    end
+
     // In scan_mode the core reset is taken from the pin, so the core runs
     // from the first edge after the release.
     in_reset = !rst_n || reset_event || (edges_since_release < 2 && scan_mode !== 1'b1);

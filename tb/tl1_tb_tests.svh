@@ -50,7 +50,7 @@
 
   // No register access completes inside a core reset
   always @(posedge reg_ack)
-    if (reset_acted && reg_ack === 1'b1 && rst_n === 1'b0)
+    if (reset_acted && !scan_shift && reg_ack === 1'b1 && rst_n === 1'b0)
       report_error($sformatf("reg_ack rose %0.3f ns after rst_n fell, with rst_n still low",
                              $realtime - core_reset_fell));
 
@@ -1307,6 +1307,77 @@
              complete_at_fall, CUT_POINTS, failed_points, CUT_POINTS);
   endtask
 
+  // Scan shift with every functional and register input at random. The
+  // session starts and ends in a core reset, and ends with reg_rst_n low
+  // together with rst_n, as the register master shares it.
+  localparam int SHIFT_CYCLES = 400;
+
+  task automatic scan_shift_session();
+    real         functional_period;
+    logic [31:0] config_word;
+    functional_period = period_ns;
+
+    // Into shift through a core reset
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n      = 1'b0;
+    source_end = source_next;
+    wait_cycles(2);
+    scan_mode  = 1'b1;
+    scan_en    = 1'b1;
+    set_clock_period(SHIFT_PERIOD_NS);
+    wait_cycles(SCAN_RESET_CYCLES);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n      = 1'b1;
+    scan_shift = 1'b1;
+    wait_cycles(SHIFT_CYCLES);
+
+    // Both resets, and back to functional mode within them
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n      = 1'b0;
+    reg_rst_n  = 1'b0;
+    scan_shift = 1'b0;
+    reg_req    = 1'b0;
+    reg_write  = 1'b0;
+    reg_addr   = '0;
+    reg_wdata  = '0;
+    scan_in    = '0;
+    wait_cycles(SCAN_RESET_CYCLES);
+    scan_mode = 1'b0;
+    scan_en   = 1'b0;
+    set_clock_period(functional_period);
+    wait_cycles(FUNC_RESET_CYCLES);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    reg_accesses_since_reset = 0;
+
+    // Registers from reset
+    reg_expect(REG_POLICY, 32'h0, "POLICY after a scan shift session");
+    for (int address = 1; address <= 6; address++)
+      reg_expect(6'(address), 32'h0, "counter after a scan shift session");
+    reg_read_word(REG_CONFIG, config_word);
+    if (config_word[23:0] !== {8'h80, 8'd64, 8'(tl1_pkg::MISS_DEPTH)})
+      report_error($sformatf("CONFIG after a scan shift session: expected %h in bits 23:0, seen %h",
+                             {8'h80, 8'd64, 8'(tl1_pkg::MISS_DEPTH)}, config_word));
+    reg_write_word(REG_POLICY, 32'h1);
+    reg_expect(REG_POLICY, 32'h1, "POLICY written after a scan shift session");
+    for (int address = 1; address <= 6; address++) begin
+      reg_write_word(6'(address), 32'h6C39_9C63 ^ 32'(address));
+      reg_expect(6'(address), 32'h6C39_9C63 ^ 32'(address), "counter written after a scan shift session");
+    end
+    reg_write_word(REG_POLICY, 32'h0);
+    clear_counters();
+
+    // Traffic
+    play_drained(SEGMENT_SCAN_AFTER);
+    check_counters("traffic after a scan shift session");
+  endtask
+
   task automatic test_core_reset();
     bit reached;
     load_case("core_reset");
@@ -1362,8 +1433,9 @@
     many_pass_reset();
     request_store_rounds();
 
-    // Register accesses cut by a core reset
+    // Register accesses cut by a core reset, then a scan shift session
     access_reset_sweep();
+    scan_shift_session();
   endtask
 
   // ---------------------------------------------------------------------------
