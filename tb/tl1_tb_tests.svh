@@ -1837,6 +1837,48 @@
     done_cycle = cycle;
   endtask
 
+  // rst_n falls 0.5 ns to 19.5 ns ahead of the capture edge of a status scan,
+  // over the two tck periods before it, with start still 1 after a failing
+  // run. From Run-Test/Idle the capture is the third rising edge of tck.
+  localparam int  CAPTURE_RESET_POINTS = 20;
+  localparam real CAPTURE_STEP_NS      = 1.0;
+  localparam real MBIST_RERUN_NS       = 3700.0;
+
+  task automatic status_capture_resets(input logic [11:0] expected_flags);
+    real         ahead;
+    logic [12:0] status;
+    int          polls;
+    for (int point = 0; point < CAPTURE_RESET_POINTS; point++) begin
+      ahead = 0.5 + CAPTURE_STEP_NS * point;
+      @(posedge tck);
+      fork
+        tap_read_status(status);
+        begin
+          #(6 * TCK_HALF_NS - ahead);
+          rst_n = 1'b0;
+          hold_reset();
+          @(posedge clk);
+          #(period_ns * 0.6);
+          rst_n = 1'b1;
+        end
+      join
+      if ($isunknown(status) || (status[0] && status[12:1] !== expected_flags) || (!status[0] && status[12:1] !== 12'h0))
+        report_error($sformatf("MBIST_STATUS %h captured with rst_n falling %0.1f ns ahead, expected %h or 0",
+                               status, ahead, {expected_flags, 1'b1}));
+
+      // The run starts again after the reset, as start is still 1
+      #(MBIST_RERUN_NS);
+      polls = 0;
+      do begin
+        tap_read_status(status);
+        polls++;
+      end while (status[0] !== 1'b1 && polls < 20);
+      if (status !== {expected_flags, 1'b1})
+        report_error($sformatf("MBIST_STATUS %h after the run that followed a reset %0.1f ns ahead of a capture, expected %h",
+                               status, ahead, {expected_flags, 1'b1}));
+    end
+  endtask
+
   task automatic test_mbist();
     string       fault;
     logic [11:0] expected_flags;
@@ -1875,6 +1917,8 @@
     if (status[12:1] !== expected_flags)
       report_error($sformatf("MBIST fail flags %b, expected %b", status[12:1], expected_flags));
     $display("MBIST done about %0d cycles after the restart, flags %b", done_cycle - start_cycle, status[12:1]);
+    if (expected_flags != '0)
+      status_capture_resets(expected_flags);
 
     // Start cleared: back to idle
     tap_instruction(IR_MBIST_CTRL);
