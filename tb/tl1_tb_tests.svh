@@ -48,6 +48,12 @@
   always @(posedge reg_rst_n)
     check_reset_width("reg_rst_n", $realtime - reg_reset_fell, clk_edges_in_reg_reset, reg_edges_in_reg_reset);
 
+  // No register access completes inside a core reset
+  always @(posedge reg_ack)
+    if (reset_acted && !scan_shift && reg_ack === 1'b1 && rst_n === 1'b0)
+      report_error($sformatf("reg_ack rose %0.3f ns after rst_n fell, with rst_n still low",
+                             $realtime - core_reset_fell));
+
   task automatic idle_inputs();
     req_valid  = 1'b0;
     req_line0  = '0;
@@ -1225,6 +1231,153 @@
     check_counters("after the request store rounds");
   endtask
 
+  // rst_n falls from before edge 2 of an access to after edge 5, counted from
+  // the edge that samples reg_req high. The step is not a whole number of clk
+  // periods, so the fall also moves across the clk cycle.
+  localparam real CUT_FIRST_NS = 12.0;
+  localparam real CUT_STEP_NS  = 1.3;
+  localparam int  CUT_POINTS   = 31;
+
+  bit          cut_done;
+  bit          cut_acknowledged;
+  logic [31:0] cut_data;
+
+  // rst_n falls `delay` ns after reg_req rises and is held for five reg_clk
+  // cycles. cut_acknowledged tells whether reg_ack was high as it fell.
+  task automatic access_cut_by_reset(input bit write, input logic [5:0] address, input logic [31:0] data,
+                                     input real delay);
+    cut_done = 1'b0;
+    fork
+      begin
+        reg_access(write, address, data, cut_data);
+        cut_done = 1'b1;
+      end
+    join_none
+    @(posedge reg_req);
+    #(delay);
+    rst_n            = 1'b0;
+    source_end       = source_next;
+    cut_acknowledged = reg_ack === 1'b1;
+    #(5 * 2 * REG_HALF_NS);
+    rst_n = 1'b1;
+    reg_accesses_since_reset = 0;
+    wait (cut_done);
+  endtask
+
+  function automatic string cut_moment(input real delay);
+    if (cut_acknowledged)
+      return $sformatf("rst_n %0.1f ns after reg_req rose, with reg_ack high", delay);
+    return $sformatf("rst_n %0.1f ns after reg_req rose, with reg_ack low", delay);
+  endfunction
+
+  // An access already acknowledged is complete, and the reset then clears
+  // what it wrote. Any other is performed after the reset.
+  task automatic access_reset_sweep();
+    real         delay;
+    logic [31:0] count;
+    logic [31:0] wanted;
+    string       at;
+    int          complete_at_fall;
+    int          failed_points;
+    int          errors_before;
+    complete_at_fall = 0;
+    failed_points    = 0;
+    for (int point = 0; point < CUT_POINTS; point++) begin
+      delay         = CUT_FIRST_NS + CUT_STEP_NS * point;
+      errors_before = errors;
+
+      // Write of POLICY = 1
+      access_cut_by_reset(1'b1, REG_POLICY, 32'h1, delay);
+      at = cut_moment(delay);
+      reg_expect(REG_POLICY, cut_acknowledged ? 32'h0 : 32'h1, {"POLICY after a write of 1 cut by ", at});
+
+      // Read of LINE_MISSES holding a count
+      count = 32'(8 + point);
+      reg_write_word(REG_LINE_MISSES, count);
+      access_cut_by_reset(1'b0, REG_LINE_MISSES, 32'h0, delay);
+      at = cut_moment(delay);
+      wanted = cut_acknowledged ? count : 32'h0;
+      if (cut_data !== wanted)
+        report_error($sformatf("read of LINE_MISSES holding %0d cut by %s: returned %0d, expected %0d",
+                               count, at, cut_data, wanted));
+      complete_at_fall += int'(cut_acknowledged);
+      failed_points    += int'(errors > errors_before);
+    end
+    $display("accesses cut by rst_n: %0d of %0d reads with reg_ack high as rst_n fell, %0d of %0d points failing",
+             complete_at_fall, CUT_POINTS, failed_points, CUT_POINTS);
+  endtask
+
+  // Scan shift with every functional and register input at random. The
+  // session starts and ends in a core reset, and ends with reg_rst_n low
+  // together with rst_n, as the register master shares it.
+  localparam int SHIFT_CYCLES = 400;
+
+  task automatic scan_shift_session();
+    real         functional_period;
+    logic [31:0] config_word;
+    functional_period = period_ns;
+
+    // Into shift through a core reset
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n      = 1'b0;
+    source_end = source_next;
+    wait_cycles(2);
+    scan_mode  = 1'b1;
+    scan_en    = 1'b1;
+    set_clock_period(SHIFT_PERIOD_NS);
+    wait_cycles(SCAN_RESET_CYCLES);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n      = 1'b1;
+    scan_shift = 1'b1;
+    wait_cycles(SHIFT_CYCLES);
+
+    // Both resets, and back to functional mode within them
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n      = 1'b0;
+    reg_rst_n  = 1'b0;
+    scan_shift = 1'b0;
+    reg_req    = 1'b0;
+    reg_write  = 1'b0;
+    reg_addr   = '0;
+    reg_wdata  = '0;
+    scan_in    = '0;
+    wait_cycles(SCAN_RESET_CYCLES);
+    scan_mode = 1'b0;
+    scan_en   = 1'b0;
+    set_clock_period(functional_period);
+    wait_cycles(FUNC_RESET_CYCLES);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    reg_accesses_since_reset = 0;
+
+    // Registers from reset
+    reg_expect(REG_POLICY, 32'h0, "POLICY after a scan shift session");
+    for (int address = 1; address <= 6; address++)
+      reg_expect(6'(address), 32'h0, "counter after a scan shift session");
+    reg_read_word(REG_CONFIG, config_word);
+    if (config_word[23:0] !== {8'h80, 8'd64, 8'(tl1_pkg::MISS_DEPTH)})
+      report_error($sformatf("CONFIG after a scan shift session: expected %h in bits 23:0, seen %h",
+                             {8'h80, 8'd64, 8'(tl1_pkg::MISS_DEPTH)}, config_word));
+    reg_write_word(REG_POLICY, 32'h1);
+    reg_expect(REG_POLICY, 32'h1, "POLICY written after a scan shift session");
+    for (int address = 1; address <= 6; address++) begin
+      reg_write_word(6'(address), 32'h6C39_9C63 ^ 32'(address));
+      reg_expect(6'(address), 32'h6C39_9C63 ^ 32'(address), "counter written after a scan shift session");
+    end
+    reg_write_word(REG_POLICY, 32'h0);
+    clear_counters();
+
+    // Traffic
+    play_drained(SEGMENT_SCAN_AFTER);
+    check_counters("traffic after a scan shift session");
+  endtask
+
   task automatic test_core_reset();
     bit reached;
     load_case("core_reset");
@@ -1279,6 +1432,10 @@
     scan_capture_resets();
     many_pass_reset();
     request_store_rounds();
+
+    // Register accesses cut by a core reset, then a scan shift session
+    access_reset_sweep();
+    scan_shift_session();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1299,6 +1456,24 @@
       reg_read_word(REG_POLICY, ignored);
   endtask
 
+  // Writes, then reads of what they left, back to back from a prompt master
+  task automatic prompt_writes_and_reads();
+    @(negedge reg_clk);
+    for (int address = 1; address <= 6; address++)
+      reg_prompt_write(6'(address), 32'h3C5A_0000 + 32'h1111 * 32'(address));
+    reg_prompt_write(REG_POLICY, 32'h1);
+    for (int address = 1; address <= 6; address++)
+      reg_prompt_expect(6'(address), 32'h3C5A_0000 + 32'h1111 * 32'(address), "counter written by a prompt master");
+    reg_prompt_expect(REG_POLICY, 32'h1, "POLICY written by a prompt master");
+    for (int address = 1; address <= 6; address++) begin
+      reg_prompt_write(6'(address), ~(32'h0F0F_0000 + 32'(address)));
+      reg_prompt_expect(6'(address), ~(32'h0F0F_0000 + 32'(address)), "counter read right after a prompt write");
+    end
+    reg_prompt_write(REG_POLICY, 32'hFFFF_FFFE);
+    reg_prompt_expect(REG_POLICY, 32'h0, "POLICY read right after a prompt write");
+    reg_prompt_expect(REG_CONFIG, {8'h00, 8'h80, 8'd64, 8'(tl1_pkg::MISS_DEPTH)}, "CONFIG read by a prompt master");
+  endtask
+
   task automatic test_regport();
     logic [31:0] config_word;
     logic [31:0] seen;
@@ -1306,6 +1481,12 @@
     load_case("regport");
     power_up(1'b0);
     reg_accesses_since_reset = 0;
+
+    // Reset values read by a prompt master, from the first access on
+    @(negedge reg_clk);
+    reg_prompt_expect(REG_POLICY, 32'h0, "POLICY after reset, read by a prompt master");
+    for (int address = 1; address <= 6; address++)
+      reg_prompt_expect(6'(address), 32'h0, "counter after reset, read by a prompt master");
 
     // Reset values
     reg_expect(REG_POLICY, 32'h0, "POLICY after reset");
@@ -1337,6 +1518,7 @@
     end
     for (int address = 1; address <= 6; address++)
       reg_expect(6'(address), 32'hA5C3_5A3C ^ 32'(address), "counter after writes to unused addresses");
+    prompt_writes_and_reads();
 
     // Core reset alone after an odd count of accesses
     reg_write_word(REG_POLICY, 32'h1);
@@ -1655,6 +1837,48 @@
     done_cycle = cycle;
   endtask
 
+  // rst_n falls 0.5 ns to 19.5 ns ahead of the capture edge of a status scan,
+  // over the two tck periods before it, with start still 1 after a failing
+  // run. From Run-Test/Idle the capture is the third rising edge of tck.
+  localparam int  CAPTURE_RESET_POINTS = 20;
+  localparam real CAPTURE_STEP_NS      = 1.0;
+  localparam real MBIST_RERUN_NS       = 3700.0;
+
+  task automatic status_capture_resets(input logic [11:0] expected_flags);
+    real         ahead;
+    logic [12:0] status;
+    int          polls;
+    for (int point = 0; point < CAPTURE_RESET_POINTS; point++) begin
+      ahead = 0.5 + CAPTURE_STEP_NS * point;
+      @(posedge tck);
+      fork
+        tap_read_status(status);
+        begin
+          #(6 * TCK_HALF_NS - ahead);
+          rst_n = 1'b0;
+          hold_reset();
+          @(posedge clk);
+          #(period_ns * 0.6);
+          rst_n = 1'b1;
+        end
+      join
+      if ($isunknown(status) || (status[0] && status[12:1] !== expected_flags) || (!status[0] && status[12:1] !== 12'h0))
+        report_error($sformatf("MBIST_STATUS %h captured with rst_n falling %0.1f ns ahead, expected %h or 0",
+                               status, ahead, {expected_flags, 1'b1}));
+
+      // The run starts again after the reset, as start is still 1
+      #(MBIST_RERUN_NS);
+      polls = 0;
+      do begin
+        tap_read_status(status);
+        polls++;
+      end while (status[0] !== 1'b1 && polls < 20);
+      if (status !== {expected_flags, 1'b1})
+        report_error($sformatf("MBIST_STATUS %h after the run that followed a reset %0.1f ns ahead of a capture, expected %h",
+                               status, ahead, {expected_flags, 1'b1}));
+    end
+  endtask
+
   task automatic test_mbist();
     string       fault;
     logic [11:0] expected_flags;
@@ -1693,6 +1917,8 @@
     if (status[12:1] !== expected_flags)
       report_error($sformatf("MBIST fail flags %b, expected %b", status[12:1], expected_flags));
     $display("MBIST done about %0d cycles after the restart, flags %b", done_cycle - start_cycle, status[12:1]);
+    if (expected_flags != '0)
+      status_capture_resets(expected_flags);
 
     // Start cleared: back to idle
     tap_instruction(IR_MBIST_CTRL);
