@@ -37,7 +37,7 @@ OUTLINE_SCRIPT   ?= flow/scripts/outline.py
 FLOORPLAN_HOOKS  ?= flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 PLACE_HOOKS      ?= flow/hooks/pre_global_place.tcl flow/hooks/post_global_place.tcl flow/scripts/channels.tcl flow/scripts/gate_clones.tcl flow/scripts/scan_stitch.tcl
 CTS_HOOKS        := flow/hooks/post_cts.tcl
-ROUTE_HOOKS      := flow/hooks/post_global_route.tcl
+ROUTE_HOOKS      := flow/hooks/post_global_route.tcl flow/hooks/post_detail_route.tcl
 FINAL_HOOKS      := flow/hooks/pre_final_report.tcl
 
 # -----------------------------------------------------------------------------

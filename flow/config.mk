@@ -128,4 +128,5 @@ export HOLD_SLACK_MARGIN = 10
 # -----------------------------------------------------------------------------
 
 export POST_GLOBAL_ROUTE_TCL = $(TL1_ROOT)/flow/hooks/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TL1_ROOT)/flow/hooks/post_detail_route.tcl
 export PRE_FINAL_REPORT_TCL  = $(TL1_ROOT)/flow/hooks/pre_final_report.tcl
