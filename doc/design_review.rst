@@ -489,4 +489,67 @@ the one before, and prints the figure from the first full cycle, 20.11 over 53
 lines, as the settling figure with no bound. With the bound set to 19 in a
 scratch copy of the bench, the run fails ("960 cycles for 48 lines, more than
 19 a line"). The bound of twenty stays, and the pending row is removed with
-the release's record run (Adamant-TL1 Release Notes, part A).
+the record run of release 1.1 (Adamant-TL1 Release Notes, part B).
+
+6 Review of the core reset copies
+=================================
+
+The core reset reaches ``reg_clk`` and ``tck`` through reset synchronizers of
+its own, which ``rst_n`` asserts at once (Adamant-TL1 Specification, sections
+2.3 and 2.4). The change was reviewed from the requirements, the
+specification and the RTL of the register bridge and the TAP, with
+simulations of the bridge and the register file against a master that answers
+5 ns after each edge. A core reset at every phase of a register access, a core
+reset overlapping a register-port reset in either order, an ``rst_n`` edge
+split between the bridge's flops, a status capture with ``tck`` running,
+stopped or slow, and scan mode gave no lost, repeated or wrongly acknowledged
+access and no hang. The table gives the three minor findings, in the form of
+section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - The TAP blocks done as soon as ``rst_n`` falls, and the controller
+       clears the fail flags at the next ``clk`` edge. No constraint orders
+       the two paths, and a capture edge within about a nanosecond of the
+       fall can split across the 13 capture flops. A capture can then show
+       done 1 with a flag cleared, which reads as a pass for that macro
+     - Minor
+     - None in the RTL: any blocking that acts at once on an asynchronous
+       reset leaves such a window. The window shrank from two or three
+       ``tck`` cycles to the paths' delays, and the tester takes done only
+       from two successive captures that agree when ``rst_n`` may fall
+       during the reads (Adamant-TL1 Interface Specification, section 9.3)
+     - Bench run test=mbist with planted faults, 20 resets from 0.5 to 19.5
+       ns ahead of a capture (the window itself is below the bench's
+       resolution)
+   * - RC-2
+     - While a core reset holds a read back, an acknowledge already in the
+       synchronizer loads ``reg_rdata`` although ``reg_ack`` stays low, which
+       the interface did not allow
+     - Minor
+     - The load is left without the core reset, so that a read taken at an
+       ``rst_n`` edge has all its bits, and the interface says that
+       ``reg_rdata`` may change before ``reg_ack`` rises while a core reset
+       holds a read back (section 7)
+     - Bench run test=core_reset, reads cut by ``rst_n`` at 31 points, each
+       checked when ``reg_ack`` rises
+   * - RC-3
+     - The specification said that ``reg_ack`` comes from one flop and that
+       the rest of the bridge follows the flop that takes the acknowledge,
+       but the request level decides on the reset by itself and can disagree
+       for one edge
+     - Minor
+     - The documents as corrected: two flops drive ``reg_ack``, and the
+       request level may disagree for one edge inside the reset, where the
+       core does not read it
+     - No committed test. The review's own simulation split the two flops
+       by 0.3 ns over 5,202 resets without a lost, repeated or wrongly
+       acknowledged access

@@ -846,7 +846,9 @@ A run is made with ``mbist_mode`` high, as the Adamant-TL1 Interface
 Specification, section 9.3, gives.
 
 1. Load MBIST_CTRL and shift in 1. Update-DR raises the start level.
-2. Load MBIST_STATUS and read its 13 bits until done is 1.
+2. Load MBIST_STATUS and read its 13 bits until done is 1. If ``rst_n`` may
+   fall during the reads, take done only from two successive reads that
+   agree.
 3. Shift 0 into MBIST_CTRL, which returns the controller to idle and clears
    done and the fail flags.
 

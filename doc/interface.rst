@@ -586,8 +586,9 @@ acknowledge level has been seen low, which a master that answers at the next
 edge never meets. Such a master completes one access every eight ``reg_clk``
 cycles.
 
-``reg_rdata`` is loaded only when ``reg_ack`` rises for a read, and holds that
-value until the next read. ``reg_rst_n`` clears it to 0.
+``reg_rdata`` is loaded when ``reg_ack`` rises for a read, and holds that
+value until the next read. While a core reset holds a read back (section 8.1),
+it may also change before ``reg_ack`` rises. ``reg_rst_n`` clears it to 0.
 
 8 Resets
 ========
@@ -776,8 +777,11 @@ either state. A flag never sets without a fault. With ``mbist_mode`` low the
 start level has no effect and done stays 0. A core reset clears the
 controller, done and the fail flags, and a run starts again from its beginning
 once the reset ends if start is still 1. From the fall of ``rst_n`` a status
-capture reads done as 0 until a run raises done again, so no capture shows
-done without the fail flags of the run that raised it.
+capture reads done as 0 until a run raises done again. A capture within 2 ns
+of the fall of ``rst_n`` is not ordered against the clearing of the flags and
+may show done with some flags cleared, so a tester that resets the core while
+it reads the status takes done only from two successive captures that
+agree.
 
 10 Performance
 ==============

@@ -7,18 +7,20 @@ newest first. Each part gives the release's commit, the runs that judged it,
 its figures, its open items and its known weaknesses. The run records are in
 ``runs/``.
 
-A Release 1.1
+@@NEW_PART_A@@
+
+B Release 1.1
 =============
 
-A.1 Release
+B.1 Release
 -----------
 
 Release 1.1 of tl1 is commit 6e3e91d. Its layout is release 1.0's: the RTL
 stays frozen at 42d8d57 and no file that the flow reads changed, so the flow
-rebuilt the final DEF and netlist byte for byte (section A.3). It is
-signed off: its release run ended SIGNOFF PASS (section A.3).
+rebuilt the final DEF and netlist byte for byte (section B.3). It is
+signed off: its release run ended SIGNOFF PASS (section B.3).
 
-A.2 Changes since release 1.0
+B.2 Changes since release 1.0
 -----------------------------
 
 * The cold 1:1 fill figure is measured in its steady state. The Adamant-TL1
@@ -49,7 +51,7 @@ A.2 Changes since release 1.0
 * The README is short; the history of runs and candidates is in this
   document and in ``runs/``.
 
-A.3 Runs
+B.3 Runs
 --------
 
 Run record r33 holds the release's runs, each from a clean clone of 6e3e91d:
@@ -72,10 +74,10 @@ Run record r33 holds the release's runs, each from a clean clone of 6e3e91d:
 * CI, ``.ci/run`` from a clean clone with an empty HOME: passed in 13 min 33 s, beside
   the release run.
 
-A.4 Figures
+B.4 Figures
 -----------
 
-From the record run r33; the tool versions are those of part B, section B.3,
+From the record run r33; the tool versions are those of part C, section C.3,
 unchanged.
 
 ==========================================  ==========================  ======================
@@ -102,10 +104,10 @@ Timing models against the block (own)       at most 2 ps easier         0 arcs e
 The power figure is 0.6 mW above release 1.0's because the bench's power-up
 now keeps the reset rule, which moves the workload window 30 ns later.
 
-A.5 Open items and known weaknesses
+B.5 Open items and known weaknesses
 -----------------------------------
 
-Nothing is on the pending list. The weaknesses of part B, section B.7 stand,
+Nothing is on the pending list. The weaknesses of part C, section C.7 stand,
 except those that release 1.1 closed (the cold fill goal, the views' model
 comparison, the replacement-order case outside the release, the capture
 check's absence). Added or changed:
@@ -125,10 +127,10 @@ check's absence). Added or changed:
   cycle timing from reset; it passed the gate-level check on both netlists
   (r33).
 
-B Release 1.0
+C Release 1.0
 =============
 
-B.1 Release
+C.1 Release
 -----------
 
 Release 1.0 of the tl1 block, the texture L1 cache and texel reorder buffer,
@@ -141,7 +143,7 @@ count from four to eight, the hand-off views' scripts and their bad inputs in
 
 Release 1.0 is not signed off. No run of it ends in SIGNOFF PASS, because one
 own goal, the cold 1:1 fill rate, misses its bound by 0.11 cycles a line
-(section B.6).
+(section C.6).
 
 The release was judged by two runs from clean checkouts of the release
 commit, on one build:
@@ -161,15 +163,15 @@ another commit than its release run.
 The scripts of the hand-off views gained a diagnosis after 689495e, in
 commit f823630 (``make view-timers``), which changes no file that the flow
 or the sign-off command reads; the views are built from the repository's
-head (section B.2). The bench gained a replacement-order case after the
-release (section B.7), which no sign-off run of the release includes.
+head (section C.2). The bench gained a replacement-order case after the
+release (section C.7), which no sign-off run of the release includes.
 
 CI, ``.ci/run`` with the README's test command ``make ci``, passed from a
 clean clone of commit c1f85a7 with an empty build folder and an empty HOME in
 19 min 56 s. The release itself is rebuilt by ``make signoff`` alone, as r21
 did from an empty build folder.
 
-B.2 Contents
+C.2 Contents
 ------------
 
 Committed:
@@ -203,11 +205,11 @@ bump map and the IR report at 1.25 times peak power. Each is read back once
 by ``make views``, and the Liberty models' port arcs are compared with the
 block's own timing at each corner. Run record r23 built them so from a clean
 clone of 6509265 on a copy of r21's build: every read-back passed, and the
-comparison fails on four arcs at SS and TT (section B.5). ``make view-timers``
+comparison fails on four arcs at SS and TT (section C.5). ``make view-timers``
 then sets the worst paths to the two ports of those arcs side by side in the
 sign-off timer and in the place-and-route tool's timer.
 
-B.3 Tools
+C.3 Tools
 ---------
 
 The synthesis, place-and-route, simulation and equivalence tools and their
@@ -228,7 +230,7 @@ Icarus Verilog                 13.0
 Python                         3.11.7
 =============================  ============================================
 
-B.4 Figures
+C.4 Figures
 -----------
 
 The figures of the record run r21 (``make signoff SIGNOFF_ARGS=--record``
@@ -269,7 +271,7 @@ after 102 minutes (96 of them the sign-off command at eight checks at a time).
 The project's own checks (scan shift, reset from an unknown state, SLVT share,
 clock trees) all passed.
 
-B.5 Release bars
+C.5 Release bars
 ----------------
 
 ``signoff run -j 8 signoff/tl1.toml --release`` on r21's build, from a clean
@@ -278,7 +280,7 @@ checkout of the release commit (run record r22), ended::
     SIGNOFF FAIL tl1 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 after 110 minutes. The release bars let nothing stay open, so the listed miss
-of section B.6, the cold 1:1 fill figure of 20.11 against the own bound of 20,
+of section C.6, the cold 1:1 fill figure of 20.11 against the own bound of 20,
 fails the goals check and with it the release run. It is the only failure:
 the other 28 checks passed, the record check among them (the run's 25 figures
 against ``runs/signoff.csv``), and every other item of the report reads as in
@@ -300,7 +302,7 @@ its own (Adamant-TL1 Integration Notes, section 8.1). The chip must allow
 these amounts on the two ports, whose output slack at the block's edge is far
 larger (+187.7 ps setup and +86.8 ps hold at SS in the functional mode).
 
-B.6 Open items
+C.6 Open items
 --------------
 
 * The cold 1:1 fill goal, the one row of ``signoff/pending``: 20.11 cycles a
@@ -315,14 +317,14 @@ B.6 Open items
 * The views' model comparison: four arcs of the Liberty models at SS and TT
   are easier than the block by more than 2 ps, a difference between the
   place-and-route tool's timer and the sign-off timer on two x1 gates
-  (section B.5). Stronger drivers on those two gates, judged in both timers
+  (section C.5). Stronger drivers on those two gates, judged in both timers
   on the release layout's parasitics after the release, widened the two
   timers' largest difference at a port from 4.48 to 5.64 ps (run record
   r25), so they are no remedy.
 * Release 1.0 is not signed off: no run of it ends in SIGNOFF PASS, because
-  of the item above, and the release bars fail on it (section B.5).
+  of the item above, and the release bars fail on it (section C.5).
 
-B.7 Known weaknesses
+C.7 Known weaknesses
 --------------------
 
 * ``clk`` skew of 38.3 ps at SS leaves 1.7 ps under the project's bound of
@@ -341,18 +343,18 @@ B.7 Known weaknesses
 * One mutant of the output queue survives; it cannot be reached
   (Adamant-TL1 Specification, section 11.4). The queue's depth check runs
   only in the script's bench, since it binds into the RTL. Other draws of
-  the mutation check, after the release, left more survivors (section B.8).
+  the mutation check, after the release, left more survivors (section C.8).
 * The bench's case that checks the replacement order itself (Adamant-TL1
   Design Review, row WS-5) was added after the release: no sign-off run of the
   release includes it. As a run of its own it passed the sign-off command's
   bench and gate-level checks on the release netlists, and so did the run
   ``directed`` after the case moved into it, since the bench may hold twelve
   runs at most (run record r24). A whole sign-off run with it followed
-  (section B.8).
+  (section C.8).
 * The pipeline model's rules for the wait store (R10 to R13) were modelled
   at the same time as their RTL, not before it.
 * Scan shift is simulated on the final netlist; capture is not, and no test
-  patterns exist. A capture check came after the release (section B.8).
+  patterns exist. A capture check came after the release (section C.8).
 * The DRC deck ran on 107 of the die's 532 windows, as the sign-off command
   draws them.
 * The kit holds one extraction model, so the SPEF of every corner is one
@@ -362,7 +364,7 @@ B.7 Known weaknesses
   gate; the sign-off command's equivalence check passes on the final netlist
   with the copies in place.
 
-B.8 After the release
+C.8 After the release
 ---------------------
 
 The release stays commit 689495e. The work after it changes no file that the
@@ -372,7 +374,7 @@ flow reads, and no design file:
   differences, judged in both timers on the release layout's parasitics
   (``make view-timers VIEW_RESIZE=...``), widened the timers' largest
   difference at a port from 4.48 to 5.64 ps; the item stays open
-  (section B.6).
+  (section C.6).
 * **r26**: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
   commit 4242cdc, with the release's design and the replacement-order case
   in the run ``directed``, rebuilt the release layout byte for byte and
@@ -415,9 +417,9 @@ flow reads, and no design file:
   full at each of its 15 positions, which catch mutants 9 and 109 of the
   third draw in scratch copies. Mutants 19, 98 and 99 still survived then,
   and the older resets of ``core_reset`` were shorter than the interface's
-  reset rule. Release 1.1 (part A) takes these up.
+  reset rule. Release 1.1 (part B) takes these up.
 
-B.9 The closing runs before release 1.0
+C.9 The closing runs before release 1.0
 ---------------------------------------
 
 The closure work (run records r14 to r18) brought the project's clock-tree

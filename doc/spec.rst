@@ -167,8 +167,9 @@ active-high level ``core_rst`` is used as a synchronous reset by every other
 register, because ASAP7 has no scan flop with an asynchronous reset. The
 asynchronously asserted ``core_rst_async_n`` gates the handshake outputs
 ``req_ready``, ``fill_ready``, ``tex_valid`` and ``miss_valid``, so they fall in
-the cycle the reset arrives. ``reg_ack`` comes from a ``reg_clk`` flop gated by
-the ``reg_clk`` domain's asynchronously asserted reset. ``rst_n`` also has a
+the cycle the reset arrives. ``reg_ack`` comes from two ``reg_clk`` flops,
+the acknowledge and the flop that hides it during a core reset, gated by the
+``reg_clk`` domain's asynchronously asserted reset. ``rst_n`` also has a
 reset synchronizer of the same kind in ``reg_clk`` and one in ``tck``, so that
 the register bridge and the TAP see a core reset as soon as ``rst_n`` falls. In
 ``scan_mode`` the internal resets are taken from the pins directly.
@@ -709,8 +710,10 @@ An acknowledge seen while the ``reg_clk`` copy of the core reset is in effect
 is not taken, so the request stays up and the access is performed after the
 reset. That copy is asserted as ``rst_n`` falls, so an acknowledge already in
 the synchronizer is not taken either. One flop takes the acknowledge, and the
-rest of the bridge follows it, so an ``rst_n`` edge close to a ``reg_clk``
-edge cannot split the decision.
+handshake state and ``reg_ack`` follow it, so an ``rst_n`` edge close to a
+``reg_clk`` edge cannot split the decision. The request level may disagree
+with that flop for one edge, inside the reset, where the core does not read
+it.
 
 The counters sit by the register port on the west edge, far from the units
 that raise their events, so each event passes through one more register on its

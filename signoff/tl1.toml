@@ -178,7 +178,7 @@ reason   = "BIST done level, the only status bit that is synchronized"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.fail*"]
-reason = "fail flags settle two cycles before done rises and are captured only while the synchronized done is high and the tck copy of the core reset is not; that copy is asserted as rst_n falls, ahead of the clk edge at which the reset clears the flags"
+reason = "fail flags settle two cycles before done rises and are captured only while the synchronized done is high and the tck copy of the core reset is not; a core reset clears them within a clk cycle of blocking done, and a capture in that window is left to the tester's rule of two agreeing captures"
 
 # ------------------------------------------------------------------------------
 # Own goals
