@@ -62,7 +62,7 @@ check-clocks:
 # they are not written: proved from reset, with write data counted only
 # under its enable.
 #
-# Mutant 99 of the mutation check's third draw (P's quad valid flag without
+# Mutant 100 of the mutation check's third draw (P's quad valid flag without
 # its reset) under the interface's reset rule: rst_n low for at least four clk
 # cycles, the length in scan shift, where clk runs at the reg_clk rate (forty
 # in functional mode). The kept registers are P's, the core reset
@@ -127,7 +127,7 @@ checks-bad:
 
 # The same change with every pin counted in every cycle must fail: the
 # changed write data reaches the idle macros' pins after the test ends. So
-# must mutant 99 with a core reset of one clk edge, which scan mode allows.
+# must mutant 100 of the third draw with a core reset of one clk edge, which scan mode allows.
 .PHONY: proofs-bad
 proofs-bad:
 	mkdir -p $(CHECKS_BUILD)
