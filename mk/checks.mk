@@ -127,7 +127,8 @@ checks-bad:
 
 # The same change with every pin counted in every cycle must fail: the
 # changed write data reaches the idle macros' pins after the test ends. So
-# must mutant 100 of the third draw with a core reset of one clk edge, which scan mode allows.
+# must mutant 100 of the third draw with a core reset of one clk edge, which
+# scan mode allows.
 .PHONY: proofs-bad
 proofs-bad:
 	mkdir -p $(CHECKS_BUILD)
