@@ -198,6 +198,111 @@
   end
 
   // ---------------------------------------------------------------------------
+  // Read-data monitor
+  // ---------------------------------------------------------------------------
+
+  // reg_rdata may change at the edge that raises reg_ack for a read, while
+  // reg_rst_n clears it, and while a core reset holds a read back. Every event
+  // is kept with its time and judged at the next falling edge, so that a reset
+  // that falls at a reg_clk edge counts as ahead of it, and an output delay of
+  // a netlist still places a change at its edge.
+  localparam realtime TIME_OPEN = 1.0e18;
+
+  bit          access_open;
+  bit          access_read;
+  bit          access_held;
+  realtime     access_held_from;
+  realtime     access_closed_at  = TIME_OPEN;
+  bit          ack_closed_read;
+  realtime     ack_rose_at       = -1.0;
+  realtime     reg_edge_at       = 0.0;
+  realtime     rdata_changed_at  = 0.0;
+  realtime     port_reset_from   = 0.0;
+  realtime     port_reset_until  = TIME_OPEN;
+  int          port_release_edges;
+  bit          scan_seen;
+  logic [31:0] rdata_before;
+
+  // Access of the master, from the rise of reg_req to the rise of reg_ack
+  always @(posedge reg_req) begin
+    access_open      = 1'b1;
+    access_read      = reg_write === 1'b0;
+    access_held      = rst_n !== 1'b1;
+    access_held_from = $realtime;
+    access_closed_at = TIME_OPEN;
+  end
+
+  always @(negedge reg_req)
+    if (access_open) begin
+      access_open      = 1'b0;
+      access_closed_at = $realtime;
+    end
+
+  always @(posedge reg_ack) begin
+    ack_rose_at     = $realtime;
+    ack_closed_read = access_open && access_read;
+    if (access_open) begin
+      access_open      = 1'b0;
+      access_closed_at = $realtime;
+    end
+  end
+
+  always @(negedge rst_n)
+    if (access_open && !access_held) begin
+      access_held      = 1'b1;
+      access_held_from = $realtime;
+    end
+
+  // Register-port reset, up to the second edge after reg_rst_n rises
+  always @(negedge reg_rst_n) begin
+    port_reset_from    = $realtime;
+    port_reset_until   = TIME_OPEN;
+    port_release_edges = 0;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edge_at = $realtime;
+    if (reg_rst_n === 1'b1 && port_reset_until == TIME_OPEN) begin
+      port_release_edges++;
+      if (port_release_edges == 3)
+        port_reset_until = $realtime;
+    end
+  end
+
+  // A plain always @(signal) is taken as combinational logic by Verilator
+  // and never runs here, so these two wait in processes of their own.
+  initial forever begin
+    @(scan_mode);
+    scan_seen = 1'b1;
+  end
+
+  initial forever begin
+    @(reg_rdata);
+    rdata_changed_at = $realtime;
+  end
+
+  // Change check
+  always @(negedge reg_clk) begin
+    bit at_edge;
+    bit on_read_ack;
+    bit on_port_reset;
+    bit on_held_read;
+    scan_seen = scan_seen || scan_mode !== 1'b0;
+    if (reset_acted && !scan_seen && reg_rdata !== rdata_before) begin
+      at_edge       = rdata_changed_at >= reg_edge_at;
+      on_read_ack   = at_edge && ack_rose_at >= reg_edge_at && ack_closed_read;
+      on_port_reset = reg_rdata === '0 && rdata_changed_at >= port_reset_from && rdata_changed_at < port_reset_until;
+      on_held_read  = access_read && access_held && rdata_changed_at >= access_held_from &&
+                      rdata_changed_at <= access_closed_at;
+      if (!(on_read_ack || on_port_reset || on_held_read))
+        report_error($sformatf("reg_rdata changed from %h to %h %0.3f ns after a reg_clk edge, with no read acknowledged, held by rst_n or cleared by reg_rst_n",
+                               rdata_before, reg_rdata, rdata_changed_at - reg_edge_at));
+    end
+    rdata_before = reg_rdata;
+    scan_seen    = scan_mode !== 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
   // TAP driver: inputs change on the falling edge of tck, tdo is read late
   // in the low phase, ahead of the rising edge that shifts
   // ---------------------------------------------------------------------------
