@@ -25,6 +25,11 @@ parser.add_argument("--lef", nargs="+", default=None, help="cell and macro LEFs;
 parser.add_argument("--utilization", type=float, default=0.46)
 parser.add_argument("--aspect", type=float, default=1.5, help="width over height")
 parser.add_argument("--margin", type=float, default=2.16, help="die edge to core, um")
+# The outline was fixed at the RTL freeze, 46% at 1.5:1 for the netlist of
+# then, together with the pin order.
+parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), default=[272.592, 183.600],
+                    help="frozen core outline in um, kept whatever the netlist's area")
+parser.add_argument("--free", action="store_true", help="size the core from the netlist instead")
 parser.add_argument("-o", "--output", default="build/flow/outline.mk")
 args = parser.parse_args()
 
@@ -147,6 +152,16 @@ if core_height < lowest:
           f"the reorder row; the core is raised to {lowest:.2f} um")
     core_height = lowest
     core_width = math.ceil(core_height * args.aspect / CORE_STEP_X) * CORE_STEP_X
+
+# A frozen outline keeps the die and the pin order that integration holds,
+# and the utilization follows the netlist.
+if not args.free:
+    core_width, core_height = args.core
+    if (abs(core_width / CORE_STEP_X - round(core_width / CORE_STEP_X)) > 1e-6
+            or abs(core_height / CORE_STEP_Y - round(core_height / CORE_STEP_Y)) > 1e-6):
+        sys.exit(f"outline: a core of {core_width} x {core_height} um is off the 0.108 x 2.16 um steps")
+    if core_height < lowest:
+        sys.exit(f"outline: a core {core_height:.2f} um high is too low for the banks over the reorder row")
 margin = round(args.margin / CORE_STEP_X) * CORE_STEP_X
 if abs(margin / ROW_HEIGHT - round(margin / ROW_HEIGHT)) > 1e-6:
     sys.exit("outline: the margin must be a whole number of rows and of 0.108 um")
