@@ -7,7 +7,60 @@ newest first. Each part gives the release's commit, the runs that judged it,
 its figures, its open items and its known weaknesses. The run records are in
 ``runs/``.
 
-@@NEW_PART_A@@
+A Release 1.2
+=============
+
+A.1 Release
+-----------
+
+Release 1.2 of tl1 is commit d14c6be, from RTL mended in the register bridge
+and the TAP. It is not signed off: its record run ended with the sign-off
+command's verdict given in section A.3, and the project's own clock-tree check
+fails on ``clk`` skew (42.7 ps against the flow's bound of 40), which stands in
+``signoff/pending``.
+
+A.2 Changes since release 1.1
+-----------------------------
+
+* ``rst_n`` reaches ``reg_clk`` and ``tck`` through reset synchronizers of its
+  own, asserted at once. No register access is acknowledged from the fall of
+  ``rst_n`` until the reset ends, an access not yet acknowledged is performed
+  after it, and ``reg_ack`` falls at the first ``reg_clk`` edge of the reset. A
+  status capture reads done as 0 from the fall of ``rst_n`` (Adamant-TL1
+  Interface Specification, sections 8.1 and 9.3; Adamant-TL1 Specification,
+  sections 2.3, 2.4 and 8).
+* The bridge's protocol assertions accept a master that answers within a
+  ``reg_clk`` cycle and are off in scan mode.
+* Tests for each of these, and a check that ``reg_rdata`` changes only where
+  the handshake allows (run record r34, section 1). The review of the change
+  is in the Adamant-TL1 Design Review, section 6.
+* The interface specification and the integration notes state the edges of a
+  register access, the inputs in scan shift, the end of a test session with
+  both resets, ``tex_tag`` after a reset, Test-Logic-Reset through ``tms``,
+  ``STALL_BANK`` and the round-robin state after the pseudo-random policy.
+* Flow: every scan chain ends in a cell of its own, hold is repaired once more
+  on the routed wires, and the core keeps the outline fixed at the freeze
+  (r34, section 2). The layout is new: 26,384 scan flops, 18 flops with an
+  asynchronous reset outside the chains.
+
+A.3 Runs
+--------
+
+Run record r34 holds the runs of this release.
+
+A.4 Open items and known weaknesses
+-----------------------------------
+
+* ``clk`` skew 42.7 ps at SS against the flow's own bound of 40 (pending).
+* A status capture within 2 ns of the fall of ``rst_n`` is not ordered
+  against the clearing of the fail flags (Design Review, row RC-1).
+* Mutant 23 of the draw ``--seed 2`` (the first stage of the ``reg_clk`` copy
+  without its reset) survives. It only moves the copy's release one edge
+  earlier, when the acknowledge synchronizer is already empty, which no port
+  shows under the reset rule; this is reasoned, not proved.
+* The weaknesses of release 1.1 (part B, section B.5) stand otherwise; the
+  model margins of section B.5 were measured on the layout of release 1.1.
+
 
 B Release 1.1
 =============
