@@ -79,3 +79,38 @@ than the outline fixed at the freeze. The outline script now keeps the frozen
 core (272.592 x 183.600 um, 46.00% with this netlist). The same run's own
 checks also failed the clock-tree bound: ``clock clk: FAIL, skew 44.4 ps over
 40 ps``.
+
+3 Record run of d14c6be
+=======================
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of d14c6be with an
+empty build folder, 11:54 to about 12:45 UTC::
+
+    FAIL  gatesim      23 of 24 items passed, 2142 s
+            fail final/test=core_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL core_reset: 2 errors
+    SIGNOFF FAIL tl1 (not signed off): 27 passed; failed: gatesim, faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+The run's log on the final netlist::
+
+    BENCH ERROR core_reset cycle 24653: reg_ack rose 62.509 ns after rst_n fell, with rst_n still low
+    BENCH ERROR core_reset cycle 24653: reg_ack is 1 while a reset is in effect
+
+The same run passes on the RTL (``bench``) and on the synthesized netlist; the
+cause on the final netlist is not yet diagnosed. ``faults`` fails because its
+clean copy runs the own checks, of which the clock-tree check fails::
+
+    clock clk       26255 flops  insertion min  296.3  mean  316.2  max  339.0 ps  skew  42.7 ps (limit 40)
+
+Every other check passed, among them slack (72 of 72), clocks, goals (7 of 7,
+the die at 52,037 um2), crossings, equiv, rtl, drc, lvs, ir and mutants
+(survivor 94 only). The own checks passed apart from the clock tree: scan
+shift, scan capture (8 patterns, 0 differ), reset from an unknown state on the
+RTL and the synthesized netlist, SLVT 6.49% of 97,127 cells, the proofs. The
+run wrote ``runs/signoff.csv``.
+
+The draw ``--seed 2`` on the head's bench (``signoff run --only mutants``)
+passed with survivors 23 (``u_core_reset_reg.stage1`` without its reset) and
+100 (the BIST operation count, proved by ``make proofs``); mutant 21 of the
+earlier run of that draw is caught by the ``reg_rdata`` check. Not run on this
+head: ``--release``, ``make views``, the draw ``--seed 3`` on the final bench,
+and CI from a clean clone.

@@ -36,3 +36,4 @@ r30,views,,,,,,,,7caeaf2,r30_views_head.rst
 r31,mutants,,,,,,,,133c3ae,r31_review_draws.rst
 r32,signoff,56.1,0.0,5.6,0,0,17535.6,97289,b301d57,r32_head_views_margins.rst
 r33,signoff,56.1,0.0,5.6,0,0,17535.6,97289,6e3e91d,r33_release_1_1.rst
+r34,signoff,,,,0,0,,97127,d14c6be,r34_reset_copies.rst

@@ -12,61 +12,49 @@ synthesized cells.
 
 ![Final layout](doc/layout.png)
 
-The release layout as placement density, without wires (`make picture`, drawn
-from the build of r18, the same layout byte for byte): the reorder macros in a
-row over the texel pins on the south edge, the banks in the north-east, the
-register port and test pins on the west edge.
+The layout of commit d14c6be as placement density, without wires (`make
+picture` on its build): the reorder macros in a row over the texel pins on the
+south edge, the banks in the north-east, the register port and test pins on
+the west edge.
 
 ## Release
 
-Release 1.1 of tl1 is commit **6e3e91d**. It is **signed off**: from a clean
-checkout of it on an empty build folder, `make signoff SIGNOFF_ARGS=--record`
-ended **SIGNOFF PASS** (29 passed) with every own check passing, and `signoff
-run -j 8 signoff/tl1.toml --release` on the same build ended **SIGNOFF PASS**
-(30 passed, the record check 26 of 26; run record r33). `make views` on a copy
-of that build passed every read-back, and the timing models, which carry
-margins on the arcs that the router's timer makes easier, compare with the
-block at SS, TT and FF with no arc easier. The layout is release 1.0's (RTL
-frozen at 42d8d57; final DEF and netlist byte for byte as in r21). Release 1.0
-(689495e) was not signed off, on a cold fill window that counted a one-time
-settling. The Adamant-TL1 Release Notes give both releases, and `runs/` holds
-a record of every run that decided something.
+Release 1.1 (commit 6e3e91d) was signed off (run record r33). The head holds
+release 1.2, commit **d14c6be**: RTL mended so that `rst_n` reaches `reg_clk`
+and `tck` through reset synchronizers of its own, with tests for the register
+accesses and BIST status captures that a core reset cuts, bridge assertions for
+fast masters and scan mode, and a new layout (hold repair on the routed wires,
+a driver for every `scan_out`, the frozen outline). It is **not signed off**:
+its record run from a clean clone (r34) ended **SIGNOFF FAIL** (27 passed;
+failed: `gatesim`, `faults`), and the own clock-tree check fails. The
+Adamant-TL1 Release Notes give the releases; `runs/` holds a record of every
+run that decided something.
 
 ## Targets
 
-From the record run r33 of commit 6e3e91d (the sign-off command's figures,
-over all paths of a mode, output ports included) and its views.
+From the record run r34 of commit d14c6be (the sign-off command's figures).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 30 ps uncertainty | `clk` 1.0 GHz, slack at least 0 | +56.1 ps (func), +60.5 ps (mbist), +843.9 ps (shift, `clk` at 100 MHz) |
-| Hold at FF, TT, SS, 8 ps uncertainty | slack at least 0 | +5.6, +12.4, +17.8 ps |
-| Register port, scan shift and TAP clocks | 100 MHz | met in every mode |
-| Sustained conflict-free hits | 1000 quads a 1000 cycles | 1000 |
-| Sustained fills | at most 8 cycles a line | 8.00 |
-| Hit latency, empty buffer, 1 to 4 passes | at most 10 cycles | 10 |
-| Cold 2:1 minified fills (own goal) | at most 8 cycles a line | 8.00 over 47 lines |
-| Cold 1:1 fills (own goal, the banks' bound), steady state | at most 20 cycles a line | 20.00 over 48 lines (settling figure 20.11) |
-| Size | about 47,000 instances, at most 94,000 | 77,445 cells synthesized |
-| Outline | 46% starting utilization, 1.5:1, die 52,037 um2 | core 272.592 x 183.600 um, die 276.912 x 187.920 um |
-| Static IR drop at 1.25 times peak | at most 3% a rail | 1.52% VDD, 1.56% VSS (estimate on estimated macro power) |
-| Routing, DRC, LVS | M1 to M7 signal, clean | 0 violations, pass |
-| `clk` skew, extracted (own) | at most 40 ps | 38.3 ps SS |
-| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | lines 100%, branches 99.8%; 30 of 30, 19 of 20 (the survivor cannot be reached) |
-| Equivalence, own checks | final netlist equals RTL; all pass | proved; all pass |
-| Timing models against the block (own) | at most 2 ps easier, 10 ps harder | 0 arcs easier at SS, TT, FF; at most 8.78 ps harder |
+| Setup at SS, 5% OCV, 30 ps uncertainty | `clk` 1.0 GHz, slack at least 0 | met in every mode (slack check 72 of 72) |
+| Hold at FF, TT, SS, 8 ps uncertainty | slack at least 0 | met (slack check 72 of 72) |
+| Performance goals (hits, fills, latency, cold fills) | as in release 1.1 | goals check 7 of 7 |
+| Size, outline | at most 94,000 cells; die 276.912 x 187.920 um | 77,512 cells synthesized; die as frozen, 46.00% |
+| Routing, DRC, LVS, IR, crossings, equivalence | clean | pass |
+| Gate-level bench | every run on both netlists | **fails**: final netlist, run `core_reset` |
+| `clk` skew, extracted (own) | at most 40 ps | **42.7 ps** SS |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | pass; other draw `--seed 2` leaves mutants 23 and 100 |
 
 ## Open
 
-Nothing is on the pending list. Known weaknesses, each with its record:
+Each stands in `signoff/pending` or in the release notes (part A.4):
 
-- **Mutants.** The mutation check's other draws, run again on the release (r33), leave one survivor each: mutant 100 (seed 2) and mutant 99 (seed 3), which `make proofs` proves unobservable, 99 only under the interface's reset rule and with a model of whole clk cycles; its bad input (a one-edge reset) fails the proof's lemma, not a port compare. The command's own draw leaves the output-queue mutant, which cannot be reached (Adamant-TL1 Specification, section 11.4).
-- **Timing margins.** `clk` skew is 38.3 ps at SS against the own bound of 40, and hold at FF is +5.6 ps over the 8 ps uncertainty.
-- **Model margins.** The timing models carry margins of up to 3.8 ps, measured on this layout (r32); another layout needs `make view-margins` again.
-- **Estimates.** Macro timing, power and IR rest on the kit's typical-only macro views, and one extraction serves every corner.
-- **Size.** 77,445 cells against the estimate of 47,000, within the ceiling of 94,000, because of the wait store (review row WS-2).
-- **Sampled or partial checks.** The DRC deck has run on three draws of 107 of the die's 532 windows. Scan capture is checked on random states, with no test patterns or fault coverage. The project's equivalence step merges clock-gate copies; the sign-off command's check does not.
-- **Bench.** Every reset of every run keeps the interface's four `reg_clk` cycles and is checked, but the width check was seen to fail only on two of the lengthened resets (r33 lists what each new check was seen to fail on). The capture check in the run `core_reset` may read Interface Specification section 8.4 ("to be ignored") more strictly than it needs to.
+- **Gate-level bench.** On the final netlist, from every start, the run `core_reset` sees `reg_ack` rise 62.5 ns after `rst_n` fell while it is still low (cycle 24653). The RTL and the synthesized netlist pass. Not yet diagnosed.
+- **Clock skew.** `clk` skew 42.7 ps at SS against the flow's own bound of 40 (release 1.1: 38.3). The sign-off command's `faults` check fails because its clean copy runs that check.
+- **BIST status window.** A capture within 2 ns of the fall of `rst_n` is not ordered against the clearing of the fail flags; the tester takes done from two agreeing captures (design review RC-1).
+- **Mutant 23 of `--seed 2`** (first stage of the `reg_clk` reset copy without its reset) survives; it is reasoned unobservable under the reset rule, not proved.
+- **Not run on this head:** the `--release` run, `make views` (the model margins were measured on release 1.1's layout) and CI from a clean clone.
+- The estimates and sampled checks of release 1.1 stand (typical-only macro views, DRC on sampled windows, capture on random states).
 
 ## Build and test
 
@@ -79,10 +67,9 @@ It runs, in two branches of at most ten threads, the sign-off command's lock,
 design, bench, coverage and mutation checks, the proofs of `make proofs`, and
 synthesis to global placement with the flow's own check, the early sign-off of
 the constraints, the equivalence of the placed netlist and the floorplan and
-scan check. From a clean clone of the release commit 6e3e91d with an empty
-build folder and an empty HOME, `.ci/run` passed in 13 min 33 s on the 15-core
-machine, beside the release run (run record r33); the proofs were the longest
-step (813 s). Each step's log is in `build/ci`.
+scan check. It passed from a clean clone of release 1.1 (6e3e91d) in 13 min
+33 s (run record r33); it has not been run from a clean clone of the head.
+Each step's log is in `build/ci`.
 
 | Target | What it does |
 |---|---|
@@ -104,7 +91,7 @@ which tool runs each step. `build/` may be a link to a folder elsewhere.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL (frozen at 42d8d57) and behavioural models of the two macros |
+| `rtl/` | SystemVerilog RTL and behavioural models of the two macros |
 | `tb/` | The self-checking testbench and its run script |
 | `model/` | The Python reference model, the case generator and the Murphi models |
 | `tests/` | Generated cases, the bad inputs of the own checks, planted faults, proofs |
