@@ -14,10 +14,11 @@ A.1 Release
 -----------
 
 Release 1.2 of tl1 is commit d14c6be, from RTL mended in the register bridge
-and the TAP. It is not signed off: its record run ended with the sign-off
-command's verdict given in section A.3, and the project's own clock-tree check
-fails on ``clk`` skew (42.7 ps against the flow's bound of 40), which stands in
-``signoff/pending``.
+and the TAP. It is not signed off: its record run ended SIGNOFF FAIL, on the
+gate-level run ``core_reset`` of the final netlist and on the ``faults``
+check, and the project's own clock-tree check fails on ``clk`` skew (42.7 ps
+against the flow's bound of 40). Each stands in ``signoff/pending`` (run
+record r34).
 
 A.2 Changes since release 1.1
 -----------------------------
