@@ -112,5 +112,12 @@ The draw ``--seed 2`` on the head's bench (``signoff run --only mutants``)
 passed with survivors 23 (``u_core_reset_reg.stage1`` without its reset) and
 100 (the BIST operation count, proved by ``make proofs``); mutant 21 of the
 earlier run of that draw is caught by the ``reg_rdata`` check. Not run on this
-head: ``--release``, ``make views``, the draw ``--seed 3`` on the final bench,
-and CI from a clean clone.
+head: ``--release``, ``make views`` and the draw ``--seed 3`` on the final
+bench.
+
+4 CI
+====
+
+``.ci/run`` from a clean clone of 8b6b554 with an empty build folder, under
+``env -i`` with only PATH and an empty HOME, passed in 548 s (flow 58 s,
+function 340 s, floorplan 30 s, proofs 405 s, early 424 s, equiv 208 s).

@@ -53,7 +53,7 @@ Each stands in `signoff/pending` or in the release notes (part A.4):
 - **Clock skew.** `clk` skew 42.7 ps at SS against the flow's own bound of 40 (release 1.1: 38.3). The sign-off command's `faults` check fails because its clean copy runs that check.
 - **BIST status window.** A capture within 2 ns of the fall of `rst_n` is not ordered against the clearing of the fail flags; the tester takes done from two agreeing captures (design review RC-1).
 - **Mutant 23 of `--seed 2`** (first stage of the `reg_clk` reset copy without its reset) survives; it is reasoned unobservable under the reset rule, not proved.
-- **Not run on this head:** the `--release` run, `make views` (the model margins were measured on release 1.1's layout) and CI from a clean clone.
+- **Not run on this head:** the `--release` run and `make views` (the model margins were measured on release 1.1's layout).
 - The estimates and sampled checks of release 1.1 stand (typical-only macro views, DRC on sampled windows, capture on random states).
 
 ## Build and test
@@ -67,8 +67,8 @@ It runs, in two branches of at most ten threads, the sign-off command's lock,
 design, bench, coverage and mutation checks, the proofs of `make proofs`, and
 synthesis to global placement with the flow's own check, the early sign-off of
 the constraints, the equivalence of the placed netlist and the floorplan and
-scan check. It passed from a clean clone of release 1.1 (6e3e91d) in 13 min
-33 s (run record r33); it has not been run from a clean clone of the head.
+scan check. From a clean clone of 8b6b554 with an empty build folder and an
+empty HOME, `.ci/run` passed in 548 s on the 15-core machine (run record r34).
 Each step's log is in `build/ci`.
 
 | Target | What it does |
