@@ -180,8 +180,10 @@
     reg_edges_since_reset   <= (!rst_n || !reg_rst_n) ? 0 : reg_edges_since_reset + 1;
   end
 
+  // In scan_mode reg_ack carries scan data even while a reset pin is low, so
+  // it is judged only while scan_mode is low.
   always @(negedge reg_clk) begin
-    if (reset_acted && !scan_shift) begin
+    if (reset_acted && scan_mode !== 1'b1) begin
       if ((reg_edges_in_core_reset >= 3 || reg_edges_in_reg_reset >= 3) && reg_ack !== 1'b0)
         report_error($sformatf("reg_ack is %b while a reset is in effect", reg_ack));
       if (reg_rst_n && rst_n && reg_edges_since_reset > 3) begin
@@ -220,7 +222,9 @@
   realtime     port_reset_from   = 0.0;
   realtime     port_reset_until  = TIME_OPEN;
   int          port_release_edges;
-  bit          scan_seen;
+  realtime     scan_entered_at   = TIME_OPEN;
+  realtime     scan_left_at      = 0.0;
+  logic        scan_mode_seen    = 1'b0;
   logic [31:0] rdata_before;
 
   // Access of the master, from the rise of reg_req to the rise of reg_ack
@@ -269,11 +273,20 @@
     end
   end
 
+  // Scan-mode interval, noted by whichever process sees the change first
+  function automatic void note_scan_mode();
+    if (scan_mode === 1'b1 && scan_mode_seen !== 1'b1)
+      scan_entered_at = $realtime;
+    if (scan_mode !== 1'b1 && scan_mode_seen === 1'b1)
+      scan_left_at = $realtime;
+    scan_mode_seen = scan_mode;
+  endfunction
+
   // A plain always @(signal) is taken as combinational logic by Verilator
   // and never runs here, so these two wait in processes of their own.
   initial forever begin
     @(scan_mode);
-    scan_seen = 1'b1;
+    note_scan_mode();
   end
 
   initial forever begin
@@ -281,14 +294,16 @@
     rdata_changed_at = $realtime;
   end
 
-  // Change check
+  // Change check, skipping a change made while scan_mode was high
   always @(negedge reg_clk) begin
+    bit in_scan;
     bit at_edge;
     bit on_read_ack;
     bit on_port_reset;
     bit on_held_read;
-    scan_seen = scan_seen || scan_mode !== 1'b0;
-    if (reset_acted && !scan_seen && reg_rdata !== rdata_before) begin
+    note_scan_mode();
+    in_scan = rdata_changed_at >= scan_entered_at && (scan_mode === 1'b1 || rdata_changed_at <= scan_left_at);
+    if (reset_acted && !in_scan && reg_rdata !== rdata_before) begin
       at_edge       = rdata_changed_at >= reg_edge_at;
       on_read_ack   = at_edge && ack_rose_at >= reg_edge_at && ack_closed_read;
       on_port_reset = reg_rdata === '0 && rdata_changed_at >= port_reset_from && rdata_changed_at < port_reset_until;
@@ -299,7 +314,6 @@
                                rdata_before, reg_rdata, rdata_changed_at - reg_edge_at));
     end
     rdata_before = reg_rdata;
-    scan_seen    = scan_mode !== 1'b0;
   end
 
   // ---------------------------------------------------------------------------

@@ -50,7 +50,7 @@
 
   // No register access completes inside a core reset
   always @(posedge reg_ack)
-    if (reset_acted && !scan_shift && reg_ack === 1'b1 && rst_n === 1'b0)
+    if (reset_acted && scan_mode !== 1'b1 && reg_ack === 1'b1 && rst_n === 1'b0)
       report_error($sformatf("reg_ack rose %0.3f ns after rst_n fell, with rst_n still low",
                              $realtime - core_reset_fell));
 
