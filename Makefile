@@ -36,7 +36,7 @@ MACRO_LIBS     := $(BUILD)/macros/fakeram_256x128.lib $(BUILD)/macros/fakeregfil
 OUTLINE_SCRIPT   ?= flow/scripts/outline.py
 FLOORPLAN_HOOKS  ?= flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 PLACE_HOOKS      ?= flow/hooks/pre_global_place.tcl flow/hooks/post_global_place.tcl flow/scripts/channels.tcl flow/scripts/gate_clones.tcl flow/scripts/scan_stitch.tcl
-CTS_HOOKS        := flow/hooks/post_cts.tcl
+CTS_HOOKS        := flow/hooks/post_cts.tcl flow/scripts/clock_balance.tcl
 ROUTE_HOOKS      := flow/hooks/post_global_route.tcl flow/hooks/post_detail_route.tcl
 FINAL_HOOKS      := flow/hooks/pre_final_report.tcl
 

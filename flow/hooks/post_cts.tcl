@@ -7,6 +7,11 @@
 set ::clock_tree_built 1
 source $::env(TL1_FLOW_SDC)
 
+# Leaf drivers sized so that the registers lie within 12 ps of the mean
+# arrival on placement wires: routing has added up to 6 ps at either end.
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts clock_balance.tcl]
+clock_balance clk 12.0 3
+
 estimate_parasitics -placement
 repair_timing_helper
 
