@@ -5,7 +5,7 @@
 """Write Verilog models of the ASAP7 cells from their Liberty functions.
 
 The clock gate has no function in Liberty and is left out: its model is
-tb/models/ICGx1_ASAP7_75t_L.sv. An existing file is kept.
+tb/models/clock_gates.sv. An existing file is kept.
 """
 
 import argparse
