@@ -32,7 +32,7 @@ REPORTED = 20
 # No --cache: a rerun of unchanged benches from a kept cache took a tenth of
 # the time of the first run, so every run builds and simulates afresh.
 def run_poppy(top, netlist, bench, out, log):
-    models = [os.path.join(out, "cells.v"), "tb/models/ICGx1_ASAP7_75t_L.sv"] + sorted(glob.glob("rtl/models/*.sv"))
+    models = [os.path.join(out, "cells.v"), "tb/models/clock_gates.sv"] + sorted(glob.glob("rtl/models/*.sv"))
     command = ["poppy", "sim", "--top", top, "--timescale", "1ns/1ps",
                "--threads", "4", "--build-threads", "4", *models, netlist, os.path.join(out, bench)]
     start = time.monotonic()

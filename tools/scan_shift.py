@@ -32,7 +32,7 @@ def main():
     if bench.returncode != 0 or library.returncode != 0:
         sys.exit("scan: FAIL, no bench")
 
-    models = ["tb/models/ICGx1_ASAP7_75t_L.sv"] + sorted(glob.glob("rtl/models/*.sv"))
+    models = ["tb/models/clock_gates.sv"] + sorted(glob.glob("rtl/models/*.sv"))
     command = ["poppy", "sim", "--top", "tl1_scan_tb", "--timescale", "1ns/1ps",
                "--threads", "4", "--build-threads", "4",
                "--cache", os.path.join(args.out, "cache"), cells,
