@@ -352,10 +352,10 @@ Insertion delay is the arrival of the clock edge at the register clock pins,
 from the clock pin driven by the constraints' port driver, with the parasitics
 extracted from the routed layout. The project's clock-tree check measures it
 for each clock, and its bound on skew is 40 ps. The table gives its figures on
-the layout of commit 9bbef97, the layout of run record r18, at each corner
+the layout of run record r35 at each corner
 (``CLOCK_CORNER`` set to SS, TT and FF, one session a corner). The twelve
-macros' clock pins lie within the registers' range at every corner: 284.7 to
-295.5 ps at SS, 208.7 to 224.1 ps at TT and 166.3 to 184.1 ps at FF.
+macros' clock pins lie within the registers' range at every corner: 299.8 to
+314.2 ps at SS, 220.1 to 230.5 ps at TT and 174.7 to 183.5 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -369,62 +369,64 @@ macros' clock pins lie within the registers' range at every corner: 284.7 to
      - Run
    * - ``clk``
      - SS
-     - 277.6 to 315.9
-     - 296.6
-     - 38.3
-     - r18, own clock check
+     - 299.3 to 331.8
+     - 314.9
+     - 32.5
+     - r35, own clock check
    * - ``reg_clk``
      - SS
-     - 89.4 to 91.5
-     - 90.8
-     - 2.1
-     - r18, own clock check
+     - 77.6 to 78.8
+     - 78.4
+     - 1.2
+     - r35, own clock check
    * - ``tck``
      - SS
-     - 119.9 to 123.6
-     - 122.8
-     - 3.8
-     - r18, own clock check
+     - 101.1 to 104.8
+     - 104.1
+     - 3.7
+     - r35, own clock check
    * - ``clk``
      - TT
-     - 204.4 to 234.0
-     - 222.0
-     - 29.7
-     - r18, own clock check
+     - 217.7 to 244.6
+     - 230.1
+     - 26.9
+     - r35, own clock check
    * - ``reg_clk``
      - TT
-     - 66.0 to 67.4
-     - 66.7
+     - 58.0 to 59.4
+     - 58.8
      - 1.4
-     - r18, own clock check
+     - r35, own clock check
    * - ``tck``
      - TT
-     - 86.4 to 90.3
-     - 89.4
-     - 3.9
-     - r18, own clock check
+     - 72.7 to 75.4
+     - 74.5
+     - 2.7
+     - r35, own clock check
    * - ``clk``
      - FF
-     - 162.4 to 190.5
-     - 180.2
-     - 28.1
-     - r18, own clock check
+     - 171.0 to 197.8
+     - 182.7
+     - 26.8
+     - r35, own clock check
    * - ``reg_clk``
      - FF
-     - 52.4 to 54.3
-     - 53.3
-     - 1.9
-     - r18, own clock check
+     - 46.6 to 48.2
+     - 47.5
+     - 1.5
+     - r35, own clock check
    * - ``tck``
      - FF
-     - 66.9 to 71.1
-     - 70.2
-     - 4.2
-     - r18, own clock check
+     - 56.7 to 58.8
+     - 57.6
+     - 2.1
+     - r35, own clock check
 
 On the layout of run record r13 the same check read 338.4 to 393.3 ps on
 ``clk``, 54.9 ps of skew, which the clock-gate copies of the present flow
-brought within the bound (Adamant-TL1 Specification, section 10.4).
+brought within the bound. The layout of run record r34 read 42.7 ps at SS,
+and the sizing of the leaf drivers after the tree brought it to the figure
+above (Adamant-TL1 Specification, section 10.4).
 
 The port budgets below count from the mean arrival at the block's registers.
 The chip's clock tree therefore balances the block's ``clk`` pin against the

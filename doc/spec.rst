@@ -1011,6 +1011,21 @@ entry. The equivalence step checks each copy against its gate, following
 clock, enable and test enable back through buffers, and merges it into the
 gate before the proof.
 
+The tree builder balances the branches behind gates only coarsely. Small
+copies, whose own delay comes on top of a leaf level, lay up to 20 ps after
+the mean arrival and lightly loaded leaves up to 17 ps before it, and the
+extracted skew of the layout before this step was 42.7 ps (run record r34).
+A whole level of the tree takes about 35 ps at SS, too much to move a group
+by, so once the tree is built each group of registers that shares a leaf
+driver is brought within 12 ps of the mean arrival on placement wires. The
+driver of a group outside that window, or else the driver's parent, takes the
+cell within two sizes of its own, in either threshold, that brings the
+registers behind the next level up furthest in without moving any of them
+further out. About 190 drivers change, most of them to SLVT. The placement
+estimate foretells each register's extracted arrival to within a few
+picoseconds, so the window leaves room for routing under the 40 ps bound
+(run record r35).
+
 11 Sizes and margins
 ====================
 
