@@ -13,12 +13,12 @@ A Release 1.2
 A.1 Release
 -----------
 
-Release 1.2 of tl1 is commit d14c6be, from RTL mended in the register bridge
-and the TAP. It is not signed off: its record run ended SIGNOFF FAIL, on the
-gate-level run ``core_reset`` of the final netlist and on the ``faults``
-check, and the project's own clock-tree check fails on ``clk`` skew (42.7 ps
-against the flow's bound of 40). Each stands in ``signoff/pending`` (run
-record r34).
+Release 1.2 of tl1 is commit 5c505d0, from RTL mended in the register bridge
+and the TAP, with a new layout. Its record run, from a clean clone of
+46a98c9, passed every item of every check except two rows of the pending
+list that no longer matched a failure; 5c505d0 removes the list and adds the
+recorded figures (run record r35). The release run of 5c505d0 is under way,
+and the release is not signed off until it ends in SIGNOFF PASS.
 
 A.2 Changes since release 1.1
 -----------------------------
@@ -33,34 +33,54 @@ A.2 Changes since release 1.1
 * The bridge's protocol assertions accept a master that answers within a
   ``reg_clk`` cycle and are off in scan mode.
 * Tests for each of these, and a check that ``reg_rdata`` changes only where
-  the handshake allows (run record r34, section 1). The review of the change
+  the handshake allows (run record r34, section 1). The bench ignores
+  ``reg_ack`` and ``reg_rdata`` while ``scan_mode`` is high, as section 8.4 of
+  the interface specification says (r35, section 1). The review of the change
   is in the Adamant-TL1 Design Review, section 6.
 * The interface specification and the integration notes state the edges of a
   register access, the inputs in scan shift, the end of a test session with
   both resets, ``tex_tag`` after a reset, Test-Logic-Reset through ``tms``,
   ``STALL_BANK`` and the round-robin state after the pseudo-random policy.
 * Flow: every scan chain ends in a cell of its own, hold is repaired once more
-  on the routed wires, and the core keeps the outline fixed at the freeze
-  (r34, section 2). The layout is new: 26,384 scan flops, 18 flops with an
-  asynchronous reset outside the chains.
+  on the routed wires, the core keeps the outline fixed at the freeze (r34,
+  section 2), and after the clock tree each leaf driver whose registers lie
+  more than 12 ps from the mean arrival is sized (Adamant-TL1 Specification,
+  section 10.4; r35). The layout is new: 26,384 scan flops, 18 flops with an
+  asynchronous reset outside the chains, ``clk`` skew 32.5 ps at SS.
+* The own scan checks model every clock-gate cell that the layout may use.
 
 A.3 Runs
 --------
 
-Run record r34 holds the runs of this release.
+Run records r34 and r35 hold the runs of this release. From clean clones,
+each with an empty build folder:
+
+* ``make signoff SIGNOFF_ARGS=--record`` on 46a98c9: ``SIGNOFF FAIL tl1: 27
+  passed; failed: gatesim, faults``. Each failed only on its pending row
+  (``nothing fails under the pending row ...: remove the row``): gatesim
+  passed 24 of its 25 items, every run on both netlists, and faults 6 of 7.
+* ``make signoff SIGNOFF_ARGS=--release`` on 5c505d0: under way.
+* ``make views`` on a work tree with the same final DEF and netlist, the
+  margins measured afresh by ``make view-margins``: every read-back passed;
+  the models compare with the block at TT and FF, and at SS one arc fails
+  (section A.4).
+* ``signoff run --only mutants --seed 2`` and ``--seed 3``: 29 of 30 and 19 of
+  20, and 30 of 30 and 19 of 20.
 
 A.4 Open items and known weaknesses
 -----------------------------------
 
-* ``clk`` skew 42.7 ps at SS against the flow's own bound of 40 (pending).
+* The SS timing model's hold arc of ``fill_valid`` is 10.33 ps harder than the
+  block's flat timing, against the own comparison's tolerance of 10 ps harder.
+  A harder hold arc is pessimistic for the chip; its cause is not yet known.
 * A status capture within 2 ns of the fall of ``rst_n`` is not ordered
   against the clearing of the fail flags (Design Review, row RC-1).
 * Mutant 23 of the draw ``--seed 2`` (the first stage of the ``reg_clk`` copy
   without its reset) survives. It only moves the copy's release one edge
   earlier, when the acknowledge synchronizer is already empty, which no port
-  shows under the reset rule; this is reasoned, not proved.
-* The weaknesses of release 1.1 (part B, section B.5) stand otherwise; the
-  model margins of section B.5 were measured on the layout of release 1.1.
+  shows under the reset rule; this is reasoned, not proved. Mutant 100 of
+  each draw is proved unobservable by ``make proofs``.
+* The weaknesses of release 1.1 (part B, section B.5) stand otherwise.
 
 
 B Release 1.1

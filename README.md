@@ -12,48 +12,51 @@ synthesized cells.
 
 ![Final layout](doc/layout.png)
 
-The layout of commit d14c6be as placement density, without wires (`make
-picture` on its build): the reorder macros in a row over the texel pins on the
-south edge, the banks in the north-east, the register port and test pins on
-the west edge.
+The layout of release 1.2 (commit 5c505d0) as placement density, without
+wires (`make picture` on its build): the reorder macros in a row over the
+texel pins on the south edge, the banks in the north-east, the register port
+and test pins on the west edge.
 
 ## Release
 
-Release 1.1 (commit 6e3e91d) was signed off (run record r33). The head holds
-release 1.2, commit **d14c6be**: RTL mended so that `rst_n` reaches `reg_clk`
-and `tck` through reset synchronizers of its own, with tests for the register
-accesses and BIST status captures that a core reset cuts, bridge assertions for
-fast masters and scan mode, and a new layout (hold repair on the routed wires,
-a driver for every `scan_out`, the frozen outline). It is **not signed off**:
-its record run from a clean clone (r34) ended **SIGNOFF FAIL** (27 passed;
-failed: `gatesim`, `faults`), and the own clock-tree check fails. The
+Release 1.1 (commit 6e3e91d) is the last release signed off (run record r33).
+The head holds the release 1.2 candidate, commit **5c505d0**: RTL mended so
+that `rst_n` reaches `reg_clk` and `tck` through reset synchronizers of its
+own, with tests for the register accesses and BIST status captures that a core
+reset cuts, bridge assertions for fast masters and scan mode, a bench that
+ignores the register port in scan mode as the interface specification says,
+and a new layout whose clock leaf drivers are sized after the tree (run
+records r34, r35). Its record run from a clean clone of 46a98c9 (r35) passed
+every item but two stale pending rows, which the sign-off command fails
+(`SIGNOFF FAIL`, 27 passed; gatesim and faults each asked for its row to be
+removed); 5c505d0 removes them and adds the recorded figures. **Its release
+run (`make signoff SIGNOFF_ARGS=--release` from a clean clone) is under way;
+until it ends in SIGNOFF PASS, release 1.2 is not signed off.** The
 Adamant-TL1 Release Notes give the releases; `runs/` holds a record of every
 run that decided something.
 
 ## Targets
 
-From the record run r34 of commit d14c6be (the sign-off command's figures).
+From the record run r35 of commit 46a98c9, whose layout 5c505d0 keeps (the
+sign-off command's figures, and the own checks of `make checks`).
 
 | Target | Specification | Measured |
 |---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | `clk` 1.0 GHz, slack at least 0 | met in every mode (slack check 72 of 72) |
-| Hold at FF, TT, SS, 8 ps uncertainty | slack at least 0 | met (slack check 72 of 72) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | `clk` 1.0 GHz, slack at least 0 | +64.6 ps; met in every mode (slack check 72 of 72) |
+| Hold at FF, TT, SS, 8 ps uncertainty | slack at least 0 | +5.6 ps (slack check 72 of 72) |
 | Performance goals (hits, fills, latency, cold fills) | as in release 1.1 | goals check 7 of 7 |
 | Size, outline | at most 94,000 cells; die 276.912 x 187.920 um | 77,512 cells synthesized; die as frozen, 46.00% |
 | Routing, DRC, LVS, IR, crossings, equivalence | clean | pass |
-| Gate-level bench | every run on both netlists | **fails**: final netlist, run `core_reset` |
-| `clk` skew, extracted (own) | at most 40 ps | **42.7 ps** SS |
-| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | pass; other draw `--seed 2` leaves mutants 23 and 100 |
+| Gate-level bench | every run on both netlists | 24 of 25 items; the 25th is the stale pending row |
+| `clk` skew, extracted (own) | at most 40 ps | 32.5 ps SS, 26.9 TT, 26.8 FF |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | pass; other draws leave mutants 23 and 100 (`--seed 2`) and 100 (`--seed 3`) |
 
 ## Open
 
-Each stands in `signoff/pending` or in the release notes (part A.4):
-
-- **Gate-level bench.** On the final netlist, from every start, the run `core_reset` sees `reg_ack` rise 62.5 ns after `rst_n` fell while it is still low (cycle 24653). The RTL and the synthesized netlist pass. Not yet diagnosed.
-- **Clock skew.** `clk` skew 42.7 ps at SS against the flow's own bound of 40 (release 1.1: 38.3). The sign-off command's `faults` check fails because its clean copy runs that check.
+- **Release run.** Under way on 5c505d0; this README is updated with its verdict.
+- **Hand-off model at SS.** `make views` on the r35 layout: every read-back passed and the models at TT and FF compare with the block, but at SS the `fill_valid` hold arc is 10.33 ps harder than the block against the own tolerance of 10 (pessimistic for the chip, not yet studied).
 - **BIST status window.** A capture within 2 ns of the fall of `rst_n` is not ordered against the clearing of the fail flags; the tester takes done from two agreeing captures (design review RC-1).
 - **Mutant 23 of `--seed 2`** (first stage of the `reg_clk` reset copy without its reset) survives; it is reasoned unobservable under the reset rule, not proved.
-- **Not run on this head:** the `--release` run and `make views` (the model margins were measured on release 1.1's layout).
 - The estimates and sampled checks of release 1.1 stand (typical-only macro views, DRC on sampled windows, capture on random states).
 
 ## Build and test
