@@ -125,7 +125,8 @@ model margins of section 5.
 4 Release run
 =============
 
-RELEASE_RUN_TEXT
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 5c505d0 with an empty
+build folder, started at 18:50 UTC: under way.
 
 5 Views, draws and CI
 =====================
@@ -156,4 +157,5 @@ BIST operation count, proved by ``make proofs``); 30 of 30 and 19 of 20,
 survivor 100 (the pass planner's quad valid flag without its reset, proved
 under the reset rule).
 
-CI_TEXT
+CI, ``.ci/run`` from a clean clone of 5c505d0 with an empty build folder and an
+empty HOME, beside the release run: under way.
