@@ -17,8 +17,8 @@ Release 1.2 of tl1 is commit 5c505d0, from RTL mended in the register bridge
 and the TAP, with a new layout. Its record run, from a clean clone of
 46a98c9, passed every item of every check except two rows of the pending
 list that no longer matched a failure; 5c505d0 removes the list and adds the
-recorded figures (run record r35). The release run of 5c505d0 is under way,
-and the release is not signed off until it ends in SIGNOFF PASS.
+recorded figures (run record r35). It is signed off: its release run ended
+SIGNOFF PASS (section A.3).
 
 A.2 Changes since release 1.1
 -----------------------------
@@ -59,7 +59,12 @@ each with an empty build folder:
   passed; failed: gatesim, faults``. Each failed only on its pending row
   (``nothing fails under the pending row ...: remove the row``): gatesim
   passed 24 of its 25 items, every run on both netlists, and faults 6 of 7.
-* ``make signoff SIGNOFF_ARGS=--release`` on 5c505d0: under way.
+* ``make signoff SIGNOFF_ARGS=--release`` on 5c505d0, 18:50 to 20:03 UTC:
+  ``SIGNOFF PASS tl1: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels``, the record check passing 26 of 26 and gatesim 24 of 24. The
+  final DEF and netlist equal the record run's byte for byte.
+* CI, ``.ci/run`` from a clean clone of 5c505d0 with an empty HOME, beside the
+  release run: passed in 653 s.
 * ``make views`` on a work tree with the same final DEF and netlist, the
   margins measured afresh by ``make view-margins``: every read-back passed;
   the models compare with the block at TT and FF, and at SS one arc fails

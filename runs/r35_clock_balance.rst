@@ -125,8 +125,17 @@ model margins of section 5.
 4 Release run
 =============
 
-``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 5c505d0 with an empty
-build folder, started at 18:50 UTC: under way.
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of 5c505d0 with an
+empty build folder, 18:50 UTC; the flow to GDS ended at 18:55 with the same
+final DEF and netlist as the record run, byte for byte, and the sign-off run
+at 20:03 beside CI::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  faults       6 of 6 items passed
+    PASS  record       26 of 26 items passed
+    SIGNOFF PASS tl1: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.2 is commit 5c505d0.
 
 5 Views, draws and CI
 =====================
@@ -157,5 +166,7 @@ BIST operation count, proved by ``make proofs``); 30 of 30 and 19 of 20,
 survivor 100 (the pass planner's quad valid flag without its reset, proved
 under the reset rule).
 
-CI, ``.ci/run`` from a clean clone of 5c505d0 with an empty build folder and an
-empty HOME, beside the release run: under way.
+CI, ``.ci/run`` from a clean clone of 5c505d0 with an empty build folder,
+under ``env -i`` with only PATH and an empty HOME, beside the release run:
+passed in 653 s (flow 84 s, function 426 s, floorplan 37 s, early 549 s,
+equiv 226 s, proofs 653 s).

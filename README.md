@@ -19,8 +19,9 @@ and test pins on the west edge.
 
 ## Release
 
-Release 1.1 (commit 6e3e91d) is the last release signed off (run record r33).
-The head holds the release 1.2 candidate, commit **5c505d0**: RTL mended so
+Release 1.2, commit **5c505d0**, is signed off: its release run from a clean
+clone ended **SIGNOFF PASS** (run record r35). Release 1.1 (commit 6e3e91d,
+r33) was the one before. Release 1.2 holds RTL mended so
 that `rst_n` reaches `reg_clk` and `tck` through reset synchronizers of its
 own, with tests for the register accesses and BIST status captures that a core
 reset cuts, bridge assertions for fast masters and scan mode, a bench that
@@ -29,9 +30,11 @@ and a new layout whose clock leaf drivers are sized after the tree (run
 records r34, r35). Its record run from a clean clone of 46a98c9 (r35) passed
 every item but two stale pending rows, which the sign-off command fails
 (`SIGNOFF FAIL`, 27 passed; gatesim and faults each asked for its row to be
-removed); 5c505d0 removes them and adds the recorded figures. **Its release
-run (`make signoff SIGNOFF_ARGS=--release` from a clean clone) is under way;
-until it ends in SIGNOFF PASS, release 1.2 is not signed off.** The
+removed); 5c505d0 removes them and adds the recorded figures. Its release run,
+`make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build
+folder, rebuilt the same final DEF and netlist byte for byte and ended
+`SIGNOFF PASS tl1: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels`, the record check passing 26 of 26. The
 Adamant-TL1 Release Notes give the releases; `runs/` holds a record of every
 run that decided something.
 
@@ -47,13 +50,12 @@ sign-off command's figures, and the own checks of `make checks`).
 | Performance goals (hits, fills, latency, cold fills) | as in release 1.1 | goals check 7 of 7 |
 | Size, outline | at most 94,000 cells; die 276.912 x 187.920 um | 77,512 cells synthesized; die as frozen, 46.00% |
 | Routing, DRC, LVS, IR, crossings, equivalence | clean | pass |
-| Gate-level bench | every run on both netlists | 24 of 25 items; the 25th is the stale pending row |
+| Gate-level bench | every run on both netlists | pass, 24 of 24 (release run) |
 | `clk` skew, extracted (own) | at most 40 ps | 32.5 ps SS, 26.9 TT, 26.8 FF |
 | Coverage, mutants | 90%; 85% of 30 and 70% of 20 | pass; other draws leave mutants 23 and 100 (`--seed 2`) and 100 (`--seed 3`) |
 
 ## Open
 
-- **Release run.** Under way on 5c505d0; this README is updated with its verdict.
 - **Hand-off model at SS.** `make views` on the r35 layout: every read-back passed and the models at TT and FF compare with the block, but at SS the `fill_valid` hold arc is 10.33 ps harder than the block against the own tolerance of 10 (pessimistic for the chip, not yet studied).
 - **BIST status window.** A capture within 2 ns of the fall of `rst_n` is not ordered against the clearing of the fail flags; the tester takes done from two agreeing captures (design review RC-1).
 - **Mutant 23 of `--seed 2`** (first stage of the `reg_clk` reset copy without its reset) survives; it is reasoned unobservable under the reset rule, not proved.
@@ -70,8 +72,8 @@ It runs, in two branches of at most ten threads, the sign-off command's lock,
 design, bench, coverage and mutation checks, the proofs of `make proofs`, and
 synthesis to global placement with the flow's own check, the early sign-off of
 the constraints, the equivalence of the placed netlist and the floorplan and
-scan check. From a clean clone of 8b6b554 with an empty build folder and an
-empty HOME, `.ci/run` passed in 548 s on the 15-core machine (run record r34).
+scan check. From a clean clone of 5c505d0 with an empty build folder and an
+empty HOME, `.ci/run` passed in 653 s on the 15-core machine (run record r35).
 Each step's log is in `build/ci`.
 
 | Target | What it does |
