@@ -135,7 +135,9 @@ at 20:03 beside CI::
     PASS  record       26 of 26 items passed
     SIGNOFF PASS tl1: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Release 1.2 is commit 5c505d0.
+The own checks of ``make checks`` that followed passed as in the record run
+(capture, scan shift, X-propagation, Vt mix, clock trees, and both proofs
+PROVED), and the make target exited 0. Release 1.2 is commit 5c505d0.
 
 5 Views, draws and CI
 =====================
