@@ -66,9 +66,11 @@ check-clocks:
 # its reset) under the interface's reset rule: rst_n low for at least four clk
 # cycles, the length in scan shift, where clk runs at the reg_clk rate (forty
 # in functional mode). The kept registers are P's, the core reset
-# synchronizer's and the three valid flags that feed P. The lemma takes about
-# 11 s, the port step, after merging the registers that induction shows
-# equal, about 6 minutes.
+# synchronizer's and the three valid flags that feed P. The lemma's search
+# takes about 14 s; the port step's, after merging the registers that
+# induction shows equal and then the nodes that SAT shows equal, about 25 s.
+# The whole proof takes about 2 minutes on an idle machine, most of it in
+# building the graphs.
 RESET_RULE_KEEP := --keep '^u_core_reset\.' --keep '^u_back\.u_pass_plan\.' \
   --keep '^u_front\.u_alloc\.a_valid$$' --keep '^u_front\.u_wait_store\.pick_valid$$' \
   --keep '^u_front\.u_fill\.fill_write_next$$' --reset-only '^u_back\.u_pass_plan\.quad_valid$$'
@@ -128,7 +130,8 @@ checks-bad:
 # The same change with every pin counted in every cycle must fail: the
 # changed write data reaches the idle macros' pins after the test ends. So
 # must mutant 100 of the third draw with a core reset of one clk edge, which
-# scan mode allows.
+# scan mode allows, in the lemma; and, in the port step, a change of P's bank
+# stall event that leaves every register of P as it is.
 .PHONY: proofs-bad
 proofs-bad:
 	mkdir -p $(CHECKS_BUILD)
@@ -141,3 +144,8 @@ proofs-bad:
 	  > $(CHECKS_BUILD)/proof_reset_rule_bad.log 2>&1
 	grep 'proof: FAIL: pass_plan_quad_valid_reset.patch: a kept register differs in frame [0-9]* (the lemma fails)' \
 	  $(CHECKS_BUILD)/proof_reset_rule_bad.log
+	! $(PYTHON) tests/proofs/prove_reset_rule.py tests/proofs/pass_plan_stall_term_dropped.patch \
+	  $(RESET_RULE_KEEP) --out $(CHECKS_BUILD)/proofs/stall_term_dropped \
+	  > $(CHECKS_BUILD)/proof_ports_bad.log 2>&1
+	grep 'proof: FAIL: pass_plan_stall_term_dropped.patch shows at a port in frame [0-9]*, rst_n low' \
+	  $(CHECKS_BUILD)/proof_ports_bad.log

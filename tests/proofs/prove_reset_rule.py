@@ -18,7 +18,9 @@ value they can give, so a cut can only add differences.
 The lemma compares the kept registers of the two copies in every cycle, those
 that --reset-only names only while the core is out of reset. The port proof
 then takes every kept register that the lemma holds equal from the design's
-side, and compares every output and cut pin in every cycle.
+side, and compares every output and cut pin in every cycle; before the search
+it merges the registers that induction shows equal and then the nodes that
+SAT shows equal, so that the two copies share what they compute alike.
 
 Exit 0 and 'proof: PROVED' when both hold; exit 1 and 'proof: FAIL' with the
 frame when an input sequence breaks one; exit 2 and 'proof: ERROR' on anything
@@ -431,8 +433,10 @@ def miter(out, kind, command):
 
 def reach(out, kind, timeout, merge=False):
     """ABC's property-directed reachability on OUT/KIND.aig, with MERGE after
-    merging the registers that induction shows equal (signal correspondence)."""
-    reduce = "&get; &scl; &scorr; &put; print_stats" if merge else "&get; &scl; &put"
+    merging the registers that induction shows equal (signal correspondence)
+    and then the nodes that SAT shows equal (functional reduction), both of
+    which keep the property as it is."""
+    reduce = "&get; &scl; &scorr; &fraig -x; &scl; &put; print_stats" if merge else "&get; &scl; &put"
     text = run(["yosys-abc", "-c", f"read_aiger {out / f'{kind}.aig'}; print_stats; {reduce}; "
                                    f"pdr -T {timeout}"],
                out / f"abc_{kind}.log", timeout + 120)
