@@ -15,12 +15,13 @@
 // at the latest in the step of the next one. A reg_clk edge is allowed only
 // then; before the first one, at any step.
 //
-// The Interface Specification, section 8, holds rst_n low for at least four
-// reg_clk cycles, so at least RESET_EDGES reg_clk edges fall in each low
-// period (three when its ends fall on edges); the first low period starts at
-// step 0. Section 8.4 changes scan_mode only while rst_n is low; at step 0 it
-// takes any value. first is high in step 0 alone, where every register of the
-// two copies takes its start value.
+// The Adamant-TL1 Interface Specification, section 8, holds rst_n low for at
+// least four reg_clk cycles, so at least three reg_clk edges fall in each low
+// period (four unless its ends fall on edges). rst_n stays low until
+// RESET_EDGES edges have fallen in the low period; the first low period
+// starts at step 0. Section 8.4 changes scan_mode only while rst_n is low; at
+// step 0 it takes any value. first is high in step 0 alone, where every register of
+// the two copies takes its start value.
 
 module register_path_rule #(
   parameter integer RESET_EDGES = 3
