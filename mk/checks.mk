@@ -75,11 +75,29 @@ RESET_RULE_KEEP := --keep '^u_core_reset\.' --keep '^u_back\.u_pass_plan\.' \
   --keep '^u_front\.u_alloc\.a_valid$$' --keep '^u_front\.u_wait_store\.pick_valid$$' \
   --keep '^u_front\.u_fill\.fill_write_next$$' --reset-only '^u_back\.u_pass_plan\.quad_valid$$'
 
+# Mutant 23 of the draw --seed 2 (the first stage of u_core_reset_reg, the
+# reg_clk copy of the core reset, without its reset) on both clocks: each copy
+# keeps its reset synchronizers, register bridge and register file, cuts every
+# other instance into shared inputs and compared pins, and compares reg_ack,
+# reg_rdata, the policy bit and every other pin toward the core in every step.
+# Clock edges are free under the rules: a clk edge in each reg_clk period
+# (Adamant-TL1 Specification, section 2.1: clk at 1 GHz, at the reg_clk rate
+# in scan shift); rst_n low from the start and each time for at least three
+# reg_clk edges, which four reg_clk cycles hold even when their ends fall on
+# edges (Adamant-TL1 Interface Specification, section 8); scan_mode changing
+# only while rst_n is low (section 8.4). reg_rst_n and every other input are
+# free. Each register starts at any value, the same in both copies except the
+# mutated stage1, which starts at a value of its own. The proof takes about
+# 10 s, ABC's search 7 to 8 s of it.
+REGISTER_PATH_ARGS := --free-init '^u_core_reset_reg\.stage1$$'
+
 proofs:
 	$(PYTHON) tests/proofs/prove_change.py tests/proofs/mbist_operation_after_finish.patch \
 	  --out $(CHECKS_BUILD)/proofs/mbist_operation_after_finish
 	$(PYTHON) tests/proofs/prove_reset_rule.py tests/proofs/pass_plan_quad_valid_reset.patch \
 	  $(RESET_RULE_KEEP) --timeout 600 --out $(CHECKS_BUILD)/proofs/pass_plan_quad_valid_reset
+	$(PYTHON) tests/proofs/prove_register_path.py tests/proofs/core_reset_reg_stage1_reset.patch \
+	  $(REGISTER_PATH_ARGS) --timeout 600 --out $(CHECKS_BUILD)/proofs/core_reset_reg_stage1_reset
 
 # -----------------------------------------------------------------------------
 # Bad inputs
@@ -131,7 +149,9 @@ checks-bad:
 # changed write data reaches the idle macros' pins after the test ends. So
 # must mutant 100 of the third draw with a core reset of one clk edge, which
 # scan mode allows, in the lemma; and, in the port step, a change of P's bank
-# stall event that leaves every register of P as it is.
+# stall event that leaves every register of P as it is. So must mutant 23 of
+# the draw --seed 2 with a core reset of two reg_clk edges, and a reg_clk
+# copy of the core reset that releases one edge late, at reg_ack.
 .PHONY: proofs-bad
 proofs-bad:
 	mkdir -p $(CHECKS_BUILD)
@@ -149,3 +169,13 @@ proofs-bad:
 	  > $(CHECKS_BUILD)/proof_ports_bad.log 2>&1
 	grep 'proof: FAIL: pass_plan_stall_term_dropped.patch shows at a port in frame [0-9]*, rst_n low' \
 	  $(CHECKS_BUILD)/proof_ports_bad.log
+	! $(PYTHON) tests/proofs/prove_register_path.py tests/proofs/core_reset_reg_stage1_reset.patch \
+	  $(REGISTER_PATH_ARGS) --reset-edges 2 --out $(CHECKS_BUILD)/proofs/register_path_two_edges \
+	  > $(CHECKS_BUILD)/proof_register_path_bad.log 2>&1
+	grep 'proof: FAIL: core_reset_reg_stage1_reset.patch shows at reg_ack in frame [0-9]*, rst_n low for at least 2 reg_clk' \
+	  $(CHECKS_BUILD)/proof_register_path_bad.log
+	! $(PYTHON) tests/proofs/prove_register_path.py tests/proofs/core_reset_reg_late_release.patch \
+	  $(REGISTER_PATH_ARGS) --out $(CHECKS_BUILD)/proofs/register_path_late_release \
+	  > $(CHECKS_BUILD)/proof_register_path_late.log 2>&1
+	grep 'proof: FAIL: core_reset_reg_late_release.patch shows at reg_ack in frame [0-9]*, rst_n low for at least 3 reg_clk' \
+	  $(CHECKS_BUILD)/proof_register_path_late.log
