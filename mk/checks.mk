@@ -87,8 +87,8 @@ RESET_RULE_KEEP := --keep '^u_core_reset\.' --keep '^u_back\.u_pass_plan\.' \
 # edges (Adamant-TL1 Interface Specification, section 8); scan_mode changing
 # only while rst_n is low (section 8.4). reg_rst_n and every other input are
 # free. Each register starts at any value, the same in both copies except the
-# mutated stage1, which starts at a value of its own. The proof takes about
-# 10 s, ABC's search 7 to 8 s of it.
+# mutated stage1, which starts at a value of its own. The proof took 8 to
+# 11 s in four runs, most of it ABC's search.
 REGISTER_PATH_ARGS := --free-init '^u_core_reset_reg\.stage1$$'
 
 proofs:
