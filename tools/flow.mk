@@ -25,6 +25,10 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 export OPENROAD_EXE := $(shell command -v $(PNR_EXE))
 PNR_RUN = $(PNR_EXE) -no_splash -exit
 
+# The timer's settings for the hand-off Liberty models and their diagnosis
+# (flow/views/timing_model.tcl, flow/views/timer_paths.tcl).
+PNR_MODEL_SETTINGS := tools/model_timer.tcl
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
