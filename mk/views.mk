@@ -90,16 +90,17 @@ view-constraints:
 	    || { tail -3 $(VIEW_LOGS)/constraints_$$mode.log; exit 1; }; \
 	done
 
-# One session a corner. The model as the router's timer writes it stays in
-# the work folder; the view is that model with the margins of
-# flow/views/model_margins.csv on the arcs that the timer makes easier than
-# the block (Adamant-TL1 Integration Notes, section 8.1).
+# One session a corner, with the timer's settings of PNR_MODEL_SETTINGS. The
+# model as the router's timer writes it stays in the work folder; the view is
+# that model with the margins of flow/views/model_margins.csv on the arcs that
+# the timer makes easier than the block (Adamant-TL1 Integration Notes,
+# section 8.1).
 VIEW_MARGINS := flow/views/model_margins.csv
 view-models:
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_THREADS=$(VIEW_THREADS) VIEW_LIBS="$(call corner_libs,$$corner)" VIEW_NETLIST=$(VIEW_NETLIST) \
 	  VIEW_SPEF=$(VIEWS)/tl1_$$corner.spef VIEW_SDC=$(VIEW_WORK)/tl1_model.sdc VIEW_CORNER=$$corner \
-	  VIEW_LIBERTY=$(VIEW_WORK)/tl1_$${corner}_written.lib \
+	  VIEW_LIBERTY=$(VIEW_WORK)/tl1_$${corner}_written.lib VIEW_TIMER_SETTINGS=$(PNR_MODEL_SETTINGS) \
 	    $(PNR_RUN) flow/views/timing_model.tcl > $(VIEW_LOGS)/timing_model_$$corner.log 2>&1 \
 	    || { tail -3 $(VIEW_LOGS)/timing_model_$$corner.log; exit 1; }; \
 	  $(PYTHON) flow/views/model_margin.py apply $(VIEW_WORK)/tl1_$${corner}_written.lib --margins $(VIEW_MARGINS) \
@@ -152,7 +153,7 @@ view-timers:
 	    VIEW_SDC=$(VIEW_WORK)/tl1_model.sdc VIEW_CORNER=$$corner VIEW_PROBE_PORTS='$(VIEW_PROBE_PORTS)' VIEW_RESIZE='$(VIEW_RESIZE)'; \
 	  VIEW_TIMER=sign-off VIEW_PATHS=$(VIEW_WORK)/paths_signoff_$$corner.txt \
 	    sta -no_splash -threads 1 -exit flow/views/timer_paths.tcl > $(VIEW_LOGS)/paths_signoff_$$corner.log 2>&1 & signoff=$$!; \
-	  VIEW_TIMER=router VIEW_PATHS=$(VIEW_WORK)/paths_router_$$corner.txt \
+	  VIEW_TIMER=router VIEW_PATHS=$(VIEW_WORK)/paths_router_$$corner.txt VIEW_TIMER_SETTINGS=$(PNR_MODEL_SETTINGS) \
 	    $(PNR_RUN) flow/views/timer_paths.tcl > $(VIEW_LOGS)/paths_router_$$corner.log 2>&1 & router=$$!; \
 	  wait $$signoff || status=1; wait $$router || status=1; \
 	  $(PYTHON) flow/views/timer_paths.py $(VIEW_WORK)/paths_signoff_$$corner.txt $(VIEW_WORK)/paths_router_$$corner.txt \

@@ -54,6 +54,15 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The router's timer takes the settings with which it writes the models.
+if {$::env(VIEW_TIMER) eq "router"} {
+  if {![file readable $::env(VIEW_TIMER_SETTINGS)]} {
+    puts "timer paths: FAIL no timer settings $::env(VIEW_TIMER_SETTINGS)"
+    exit 1
+  }
+  source $::env(VIEW_TIMER_SETTINGS)
+}
+
 # The text is gathered and written at the end: the sign-off timer's report
 # redirection closed a file that stayed open across it.
 set text "# Worst paths of tl1 at $::env(VIEW_CORNER) to $::env(VIEW_PROBE_PORTS)\n"

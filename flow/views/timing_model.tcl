@@ -24,6 +24,15 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The timer's own settings for the model (VIEW_TIMER_SETTINGS): each input
+# of a gate is timed alone, as in the block's flat timing, which the model is
+# compared with.
+if {![file readable $::env(VIEW_TIMER_SETTINGS)]} {
+  puts "timing model: FAIL no timer settings $::env(VIEW_TIMER_SETTINGS)"
+  exit 1
+}
+source $::env(VIEW_TIMER_SETTINGS)
+
 # -----------------------------------------------------------------------------
 # Model
 # -----------------------------------------------------------------------------
