@@ -1033,10 +1033,12 @@ The table gives the known limits with the run that measured each.
        rate of 8 cycles a line is met
      - r14, r33
    * - ``clk`` skew against the tree's bound of 40 ps
-     - 54.9 ps on the layout of r13, 38.3 ps on the layout of r18 (1.7 ps
-       under the bound; the tree builder's own skew varied from 24 to 48 ps
-       between placements)
-     - r13, r15, r18
+     - 32.5 ps at SS on the layout of r35 (release 1.2), after the leaf
+       drivers of the tree were sized towards the mean arrival; the tree
+       builder's own skew was 42.7 ps on that placement (r34), and varied
+       from 24 to 48 ps between earlier placements (54.9 ps on r13's layout,
+       38.3 ps on r18's)
+     - r13, r18, r34, r35
    * - Global-route overflow
      - 1,549 tracks on the layout of r13, none at the end of global routing
        on the layout of r18. Detailed routing ends with no violation on
@@ -1170,11 +1172,9 @@ so that the chip's own derates apply to them as to any cell, and they are
 compared after the derates of 1.05 (late) and 0.95 (early). An arc fails the
 check when it is more than 2 ps easier than the block, or more than 10 ps
 harder. The table gives the largest difference of each kind on the final layout
-of run r18 (commit 9bbef97), with the parasitics of the sign-off run's
-extraction; the views of the release layout (run r23, on the build of the
-record run r21, the same layout byte for byte) gave the same comparison
-reports byte for byte. A positive difference is a larger requirement or a later output in
-the model.
+of run r35 (the layout of release 1.2), with the models written as run r36
+writes them, each input of a gate timed alone (below). A positive difference
+is a larger requirement or a later output in the model.
 
 .. list-table::
    :header-rows: 1
@@ -1188,66 +1188,76 @@ the model.
      - Port
    * - Setup
      - 990
-     - +7.20
-     - +6.86
-     - +5.83
-     - ``tex_ready``, falling
+     - -1.88
+     - -2.14
+     - -1.16
+     - ``miss_ready``, falling
    * - Hold
      - 990
-     - +8.78
-     - +6.21
-     - +4.64
-     - ``tdi``, falling
+     - -0.30
+     - -0.15
+     - +0.16
+     - ``scan_in[13]``, ``scan_in[10]``, ``req_select[32]``
    * - Clock to output, late
      - 1,244
-     - -3.97
-     - -2.62
-     - -1.54
-     - ``tex_valid``, falling
+     - -6.93
+     - -3.96
+     - -3.07
+     - ``fill_ready`` (SS), ``miss_valid`` (TT, FF), falling
    * - Clock to output, early
      - 1,244
-     - +2.41
-     - +1.14
-     - +0.85
+     - +3.62
+     - +2.28
+     - +1.52
      - ``fill_ready``, rising
    * - Earliest ``clk`` insertion
      - 
+     - -0.12
+     - -0.02
      - +0.03
-     - +0.06
-     - +0.06
      - 
    * - Latest ``clk`` insertion
      - 
-     - -0.02
-     - 0.00
-     - +0.05
+     - -0.15
+     - +0.03
+     - +0.08
      - 
    * - Result, as written
      - 
-     - Fail, 3 arcs
-     - Fail, 1 arc
-     - Pass
+     - Fail, 5 arcs
+     - Fail, 5 arcs
+     - Fail, 2 arcs
      - 
    * - Result, with margins
      - 
-     - Pass, 0 easier
-     - Pass, 0 easier
-     - Pass, 0 easier
+     - Pass
+     - Pass
+     - Pass
      - 
 
-Nearly every arc lies within 1 ps of the block at SS (4,453 of 4,468) and
-within 0.5 ps at TT and FF. The larger differences fall on ports whose paths
-fan out through several gates (``tex_ready``, ``tdi``, ``tms``,
-``fill_valid``, ``miss_ready``) and on the outputs that the internal reset
-gates (``tex_valid``, ``fill_ready``); at ``tex_ready`` and ``tdi`` the
-place-and-route tool's timer picks another worst transition at the register.
-Where the model is harder than the block, it only takes margin from the
-chip. Where it is easier, it would hide the block's timing from the chip. As
-written, the check fails at SS by 3.97 ps on the falling and 2.06 ps on the
-rising late output of ``tex_valid``, and by 2.41 ps on the rising early output
-of ``fill_ready``, and at TT by 2.62 ps on the falling late output of
-``tex_valid``; about a quarter of all arcs are easier by less than the
-tolerance. The margins below remove every such difference.
+The place-and-route tool's timer, which writes the models, by default times
+the inputs of a gate that carry one signal as switching together, which
+shortens such a gate's early delay; OpenSTA times each input on its own. With
+that default the SS model's hold arc of ``fill_valid`` was 10.33 ps harder
+than the block (8.95 ps at TT, 7.29 ps at FF, run r35): the early path from
+``fill_valid`` ends in an OA332x1 gate whose inputs B1 and C2 both follow the
+port, and that gate took 12.74 ps in the place-and-route tool's timer against
+33.14 ps in OpenSTA. The models are now written with each input of a gate
+timed alone, so that they read the block as its flat timing and sign-off do;
+no arc is then more than 0.94 ps harder than the block at any corner.
+
+Nearly every arc lies within 1 ps of the block (4,460, 4,462 and 4,463 of
+4,468 at SS, TT and FF). The larger differences fall on outputs whose last
+gate drives a resistive net (``fill_ready``, ``miss_valid``, ``tex_valid``)
+and on the setup arc of ``miss_ready``. Where the model is harder than the
+block, it only takes margin from the chip. Where it is easier, it would hide
+the block's timing from the chip. As written, the check fails at SS on five
+arcs (the falling late outputs of ``fill_ready`` by 6.93 ps, ``miss_valid`` by
+6.56 ps and ``tex_valid`` by 3.96 ps, the rising early output of
+``fill_ready`` by 3.62 ps and the rising late output of ``miss_valid`` by
+2.30 ps), at TT on five (up to 3.96 ps, ``miss_valid``) and at FF on two (up
+to 3.07 ps, ``miss_valid``); about a quarter of all arcs are easier by less
+than the tolerance. The margins below remove every such difference.
 
 The models are therefore delivered with margins, so that no arc is easier
 than the block at any corner. ``make view-margins`` compares the models as the
@@ -1258,9 +1268,8 @@ it, in the model's own units (for a clock to output arc, before the chip's
 derate of 1.05 or 0.95). ``make views`` writes each model and then adds the
 table's margins of its corner to it: a setup or hold requirement grows, a late
 clock to output grows and an early one shrinks, over the whole table of the
-arc. The table now in use was measured in run r32 on the release layout
-(``make views`` on the build of ``make signoff`` from a clean checkout of
-commit b301d57), and the table below gives its extent. The comparison then
+arc. The table now in use was measured in run r36 on the layout of release
+1.2 (run r35), and the table below gives its extent. The comparison then
 judges the delivered models with unchanged bounds, so a margin too small for
 another layout fails it.
 
@@ -1268,36 +1277,39 @@ another layout fails it.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Margins (run r32)
+   * - Margins (run r36)
      - SS
      - TT
      - FF
    * - Arcs with a margin, of 4,468
-     - 908
-     - 1,142
-     - 1,127
+     - 1,115
+     - 973
+     - 1,184
+   * - ``fill_ready``, late clock to output, falling
+     - 6.6 ps
+     - 3.1 ps
+     - 2.3 ps
+   * - ``miss_valid``, late clock to output, falling
+     - 6.3 ps
+     - 3.8 ps
+     - 3.0 ps
+   * - ``fill_ready``, early clock to output, rising
+     - 3.9 ps
+     - 2.4 ps
+     - 1.6 ps
    * - ``tex_valid``, late clock to output, falling
      - 3.8 ps
-     - 2.5 ps
+     - 2.4 ps
      - 1.5 ps
-   * - ``tex_valid``, late clock to output, rising
-     - 2.0 ps
-     - 0.7 ps
-     - 0.8 ps
-   * - ``fill_ready``, early clock to output, rising
-     - 2.6 ps
-     - 1.2 ps
-     - 0.9 ps
    * - Any other arc
-     - at most 1.3 ps (``miss_valid``, early)
-     - at most 0.7 ps
-     - at most 0.4 ps
+     - at most 2.2 ps (``miss_valid``, late rising)
+     - at most 2.2 ps (``miss_ready``, setup)
+     - at most 1.2 ps (``miss_ready``, setup)
 
 With the margins every arc of the three models is as hard as the block or
-harder, and the hardest arcs are the same as above (at most +8.78 ps), so the
-comparison passes at SS, TT and FF (run r32, and again in the views of
-release 1.1, run r33). The margins take from the chip
-no more than the two timers' difference on each arc, rounded up.
+harder, and none is more than 0.94 ps harder, so the comparison passes at SS,
+TT and FF (run r36). The margins take from the chip no more than the two
+timers' difference on each arc, rounded up.
 
 The cause is the timer that writes the model. ``make view-timers`` times the
 worst path to each of the two ports, stage by stage, in the sign-off timer
@@ -1383,8 +1395,8 @@ from the block's timing, not from the midpoint of the model's range.
 -------------------
 
 The chip must account for the differences below, each seen on the final layout
-of run r18 at SS. The models carry the margins of section 8.1, up to 3.8 ps on
-the late falling output of ``tex_valid`` at SS, so the chip times these ports
+of run r18 at SS. The models carry the margins of section 8.1, up to 6.6 ps on
+the late falling output of ``fill_ready`` at SS, so the chip times these ports
 as the block is or slightly harder, and needs no allowance of its own for the
 two timers' difference.
 

@@ -67,25 +67,46 @@ each with an empty build folder:
   release run: passed in 653 s.
 * ``make views`` on a work tree with the same final DEF and netlist, the
   margins measured afresh by ``make view-margins``: every read-back passed;
-  the models compare with the block at TT and FF, and at SS one arc fails
-  (section A.4).
+  the models compare with the block at TT and FF, and at SS one arc failed,
+  which the models of the head no longer do (section A.5).
 * ``signoff run --only mutants --seed 2`` and ``--seed 3``: 29 of 30 and 19 of
   20, and 30 of 30 and 19 of 20.
 
 A.4 Open items and known weaknesses
 -----------------------------------
 
-* The SS timing model's hold arc of ``fill_valid`` is 10.33 ps harder than the
-  block's flat timing, against the own comparison's tolerance of 10 ps harder.
-  A harder hold arc is pessimistic for the chip; its cause is not yet known.
 * A status capture within 2 ns of the fall of ``rst_n`` is not ordered
   against the clearing of the fail flags (Design Review, row RC-1).
-* Mutant 23 of the draw ``--seed 2`` (the first stage of the ``reg_clk`` copy
-  without its reset) survives. It only moves the copy's release one edge
-  earlier, when the acknowledge synchronizer is already empty, which no port
-  shows under the reset rule; this is reasoned, not proved. Mutant 100 of
-  each draw is proved unobservable by ``make proofs``.
+* The proof of mutant 23 of the draw ``--seed 2`` (section A.5) covers RTL
+  with ideal clock edges; in scan shift its clock rule rests on the chip's
+  test clock controller driving ``clk`` and ``reg_clk`` at one rate.
 * The weaknesses of release 1.1 (part B, section B.5) stand otherwise.
+
+A.5 After the release
+---------------------
+
+The commits after 5c505d0 change neither the RTL, the constraints nor the
+layout (run record r36):
+
+* On a new machine with an empty build folder, ``make final`` rebuilt the
+  final DEF, netlist and GDS, and rebuilt them byte for byte after the tools'
+  make include changed; ``make signoff`` on that build ended ``SIGNOFF PASS
+  tl1: 30 passed``, the record check passing 26 of 26 against the figures of
+  r35, and ``make checks`` passed.
+* The hand-off timing models were written by the place-and-route tool's
+  timer with the inputs of a gate that carry one signal switching together,
+  which made the SS model's ``fill_valid`` hold arc 10.33 ps harder than the
+  block, over the own tolerance of 10. They are now written with each input
+  timed alone, as the block's flat timing does, with margins measured afresh,
+  and ``make views`` passes at SS, TT and FF (Adamant-TL1 Integration Notes,
+  section 8.1). The views of release 1.2 are to be built from the head.
+* ``make proofs`` proves mutant 23 of the draw ``--seed 2`` (the first stage
+  of the ``reg_clk`` copy of the core reset without its reset) unobservable on
+  both clocks under the reset, clock and mode rules. The reset-rule proof's
+  port step, which had run past its time limit in CI, now merges the nodes
+  that SAT shows equal and ends in seconds, and has a bad input of its own.
+* CI, ``.ci/run`` from a clean clone of f966e5d with an empty HOME: passed in
+  650 s.
 
 
 B Release 1.1

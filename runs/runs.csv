@@ -38,3 +38,4 @@ r32,signoff,56.1,0.0,5.6,0,0,17535.6,97289,b301d57,r32_head_views_margins.rst
 r33,signoff,56.1,0.0,5.6,0,0,17535.6,97289,6e3e91d,r33_release_1_1.rst
 r34,signoff,,,,0,0,,97127,d14c6be,r34_reset_copies.rst
 r35,signoff,64.6,0.0,5.6,0,0,17479.5,96915,46a98c9,r35_clock_balance.rst
+r36,signoff,64.6,0.0,5.6,0,0,17479.5,96915,f966e5d,r36_models_and_proofs.rst

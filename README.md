@@ -7,7 +7,7 @@ associative tag array, reads its sixteen texels from four 4 KB banks through a
 16-lane crossbar into a 128-slot reorder buffer, and hands the quads to the
 filter block in request order, while up to sixteen lines come from L2 in eight
 256-bit beats each. It is built in ASAP7 for 1.0 GHz at the slow corner (SS,
-0.63 V, 100 C) as one flat level, `tl1`, with twelve SRAM macros and 77,445
+0.63 V, 100 C) as one flat level, `tl1`, with twelve SRAM macros and 77,512
 synthesized cells.
 
 ![Final layout](doc/layout.png)
@@ -38,6 +38,18 @@ levels`, the record check passing 26 of 26. The
 Adamant-TL1 Release Notes give the releases; `runs/` holds a record of every
 run that decided something.
 
+After the release, with the design, constraints and flow unchanged (run
+record r36): on a new machine with an empty build folder, `make final`
+rebuilt the final DEF, netlist and GDS, and rebuilt them again byte for byte
+after the tools' make include changed; `make signoff` on that build ended
+`SIGNOFF PASS` (30 passed, the record check 26 of 26 against r35's figures)
+and its own checks passed. The hand-off timing models are now written with
+each input of a gate timed alone, as the block's flat timing does, and
+`make views` passes at SS, TT and FF; mutant 23 of `--seed 2` is proved
+unobservable by `make proofs`; the reset-rule proof's port step ends in
+seconds where it had run out of time in CI. Build the views from the head,
+which holds the layout of release 1.2.
+
 ## Targets
 
 From the record run r35 of commit 46a98c9, whose layout 5c505d0 keeps (the
@@ -52,13 +64,13 @@ sign-off command's figures, and the own checks of `make checks`).
 | Routing, DRC, LVS, IR, crossings, equivalence | clean | pass |
 | Gate-level bench | every run on both netlists | pass, 24 of 24 (release run) |
 | `clk` skew, extracted (own) | at most 40 ps | 32.5 ps SS, 26.9 TT, 26.8 FF |
-| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | pass; other draws leave mutants 23 and 100 (`--seed 2`) and 100 (`--seed 3`) |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | pass; other draws leave mutants 23 and 100 (`--seed 2`) and 100 (`--seed 3`), each proved unobservable by `make proofs` |
+| Hand-off timing models (own) | within 2 ps easier and 10 ps harder than the block | pass at SS, TT and FF with margins of at most 6.6 ps (r36) |
 
 ## Open
 
-- **Hand-off model at SS.** `make views` on the r35 layout: every read-back passed and the models at TT and FF compare with the block, but at SS the `fill_valid` hold arc is 10.33 ps harder than the block against the own tolerance of 10 (pessimistic for the chip, not yet studied).
 - **BIST status window.** A capture within 2 ns of the fall of `rst_n` is not ordered against the clearing of the fail flags; the tester takes done from two agreeing captures (design review RC-1).
-- **Mutant 23 of `--seed 2`** (first stage of the `reg_clk` reset copy without its reset) survives; it is reasoned unobservable under the reset rule, not proved.
+- The proof of mutant 23 covers RTL with ideal clock edges under the reset, clock and mode rules; in scan shift its clock rule rests on the chip's test clock controller driving `clk` and `reg_clk` at one rate.
 - The estimates and sampled checks of release 1.1 stand (typical-only macro views, DRC on sampled windows, capture on random states).
 
 ## Build and test
@@ -72,8 +84,8 @@ It runs, in two branches of at most ten threads, the sign-off command's lock,
 design, bench, coverage and mutation checks, the proofs of `make proofs`, and
 synthesis to global placement with the flow's own check, the early sign-off of
 the constraints, the equivalence of the placed netlist and the floorplan and
-scan check. From a clean clone of 5c505d0 with an empty build folder and an
-empty HOME, `.ci/run` passed in 653 s on the 15-core machine (run record r35).
+scan check. From a clean clone of f966e5d with an empty build folder and an
+empty HOME, `.ci/run` passed in 650 s on the 15-core machine (run record r36).
 Each step's log is in `build/ci`.
 
 | Target | What it does |
