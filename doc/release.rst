@@ -105,8 +105,8 @@ layout (run record r36):
   both clocks under the reset, clock and mode rules. The reset-rule proof's
   port step, which had run past its time limit in CI, now merges the nodes
   that SAT shows equal and ends in seconds, and has a bad input of its own.
-* CI, ``.ci/run`` from a clean clone of f966e5d with an empty HOME: passed in
-  650 s.
+* CI, ``.ci/run`` from clean clones of f966e5d and e8495a7 with an empty
+  HOME: passed in 650 s and 639 s.
 
 
 B Release 1.1

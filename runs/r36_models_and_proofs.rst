@@ -112,4 +112,7 @@ SS, TT and FF.
 
 ``.ci/run`` from a clean clone of f966e5d under ``env -i`` with an empty
 HOME passed in 650 s (flow 77 s, proofs 293 s, function 424 s, floorplan
-31 s, early 498 s, equiv 226 s).
+31 s, early 498 s, equiv 226 s), and from a clean clone of e8495a7, which
+holds the models' change, the register-path proof and the documents, in
+639 s (flow 68 s, proofs 302 s, function 413 s, floorplan 34 s, early 480 s,
+equiv 226 s).

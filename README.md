@@ -84,8 +84,8 @@ It runs, in two branches of at most ten threads, the sign-off command's lock,
 design, bench, coverage and mutation checks, the proofs of `make proofs`, and
 synthesis to global placement with the flow's own check, the early sign-off of
 the constraints, the equivalence of the placed netlist and the floorplan and
-scan check. From a clean clone of f966e5d with an empty build folder and an
-empty HOME, `.ci/run` passed in 650 s on the 15-core machine (run record r36).
+scan check. From a clean clone of e8495a7 with an empty build folder and an
+empty HOME, `.ci/run` passed in 639 s on the 15-core machine (run record r36).
 Each step's log is in `build/ci`.
 
 | Target | What it does |
