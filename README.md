@@ -38,10 +38,10 @@ levels`, the record check passing 26 of 26. The
 Adamant-TL1 Release Notes give the releases; `runs/` holds a record of every
 run that decided something.
 
-After the release, with the design, constraints and flow unchanged (run
+After the release, with the RTL, constraints and layout flow unchanged (run
 record r36): on a new machine with an empty build folder, `make final`
-rebuilt the final DEF, netlist and GDS, and rebuilt them again byte for byte
-after the tools' make include changed; `make signoff` on that build ended
+rebuilt the final DEF, netlist and GDS, and after the tools' make include
+changed it rebuilt the same files byte for byte (their sha256 are in r36); `make signoff` on that build ended
 `SIGNOFF PASS` (30 passed, the record check 26 of 26 against r35's figures)
 and its own checks passed. The hand-off timing models are now written with
 each input of a gate timed alone, as the block's flat timing does, and
