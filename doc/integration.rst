@@ -297,8 +297,10 @@ those of the domain's clock.
        rises. ``req_ready`` rises at the third or fourth edge, and a quad
        offered from the first cycle is taken then. ``tex_valid`` and
        ``miss_valid`` stay low until there is traffic, and ``fill_ready``
-       until the first miss transfer. ``tex_tag`` reads 0, and ``tex_data`` is
-       undefined, until the first quad is taken
+       until the first miss transfer. After a reset ``tex_tag`` reads 0, and
+       ``tex_data`` is undefined, until the first pass of the first quad
+       enters the output queue, which for a quad of several passes is before
+       ``tex_valid`` rises
    * - ``reg_rst_n``
      - ``reg_ack`` falls at once. An access in progress is performed once if
        its request level had reached the core, and not at all otherwise

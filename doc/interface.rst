@@ -230,8 +230,9 @@ output queue holds up to three quads, takes at most one quad at an edge and
 gives at most one, and ``tex_ready`` reaches only flops inside the block.
 ``tex_tag`` and ``tex_data`` carry meaning only while ``tex_valid`` is high.
 After a reset ``tex_tag`` reads 0, and ``tex_data`` is undefined, until the
-first quad is taken. A four-state simulation therefore shows ``tex_data``
-unknown there.
+first pass of the first quad enters the output queue, which for a quad of
+several passes is before ``tex_valid`` rises. A four-state simulation therefore
+shows ``tex_data`` unknown there.
 
 2.4 Miss request port
 ---------------------
